@@ -1,0 +1,196 @@
+===============================
+Ilmenite-IMDC design review
+===============================
+
+1 Review of the plan
+====================
+
+The plan was reviewed against the requirements before design work began.
+Each finding was shown with a concrete failing case, and the plan was fixed
+before the RTL was written. The findings cover ordinary operation (R),
+limits, errors and mode changes (L) and budgets (B). They are listed below
+with the fix and the test or run that covers each. Testbench runs are named
+by their test argument and described in the testbench and test plan. The
+other checks belong to sign-off or are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A ready input registered at the boundary is seen one cycle late.
+       With ``coef_ready`` high, index 0 is sent twice, and a beat is lost
+       whenever ready was low. ``s_axil_bready`` and ``s_axil_rready``
+       fail the same way.
+     - Medium
+     - Each ready input enables the output register of its handshake,
+       with the next beat staged behind it.
+     - ``test=handshake`` checks each coefficient beat and AXI4-Lite
+       response once and in order under random ready.
+   * - R2
+     - A = 32767, B = -32768, W = 32767 gives A - B = 65,535, which wraps
+       to -1 in 16 bits, so the output is 0 instead of 32,767.
+     - Medium
+     - A - B is formed at 17 bits, multiplied at 17 x 16 and rounded once.
+     - ``test=limits`` compares full-scale blocks of opposite sign with
+       the model.
+   * - R3
+     - The sum of a bin read at edge 0 can be written at edge 2 at the
+       earliest, when the same single-port bank must read bin 2. Writing at
+       edge 1 puts the 240 ps read, a saturating add and 50 ps of setup in
+       one cycle.
+     - Medium
+     - Read at edge 2n and write at edge 2n+3, each bank reading on one
+       clock parity and writing on the other. The final pass starts after
+       the last write.
+     - Exact sums in all testbench runs, the access assertion in the bank
+       wrapper, and the placed timing of the averaging path in runs/
+   * - R4
+     - With the observation holding E + c Yr, the step c + C/Pr moves a
+       coefficient of 0.25 to 0.5, 1.0 and then saturation.
+     - Medium
+     - The predistorter adds c times the basis term, and the step is
+       c - C/Pr.
+     - ``test=closed_loop`` converges in one update, with no change at
+       the next.
+   * - R5
+     - A TERM_LO read before a final pass ends and a TERM_HI read after it
+       differ by 2\ :sup:`32`.
+     - Low
+     - A TERM_LO read latches the upper bits, the sums hold until the next
+       pass starts, and a pass counter is readable.
+     - ``test=config`` reads TERM_LO before a pass starts and TERM_HI
+       after it.
+   * - L1
+     - After one load the toggle and the core's copy are both 1. An AXI4-Lite
+       reset alone returns the toggle to 0, so the core loads again, and a
+       core reset alone clears the copy, with the same result.
+     - High
+     - A core reset loads each copy from the toggle, and an AXI4-Lite reset
+       alone sets each toggle to the copy.
+     - ``test=core_reset`` and ``test=axil_reset`` assert each reset alone
+       after an odd number of commands and check that no update follows
+       and no command is pending.
+   * - L2
+     - While no update runs, the clock gates of the coefficients and sums
+       are closed, so a core reset leaves the old values to be read back.
+     - High
+     - Each gate enable includes its group's reset.
+     - ``test=core_reset`` resets the core while idle with non-zero
+       coefficients and sums, and reads back zeros at once.
+   * - L3
+     - At a count of 2 the update leaves about 1,490 cycles after the last
+       spectral pass, so the first pair of the next average is measured
+       with the old coefficients and pushes a converged search 50% away.
+     - High
+     - The engine runs the final pass and Newton step, sends the update,
+       waits the settle time and only then starts the next average.
+     - ``test=closed_loop`` converges at counts of 64 and 2, and each run
+       with several averages checks that stale markers are dropped.
+   * - L4
+     - Without related clocks every register bit into the core is an
+       unsynchronized crossing. With about 300 ps of ``clk`` insertion
+       against 120 ps on ``axil_clk``, about 600 bits from the register
+       file are each 150 ps short of hold.
+     - Medium
+     - The clocks are declared related, the resets get reset-crossing
+       entries with bounded delays, and the ``axil_clk`` tree is built to
+       the ``clk`` insertion within 30 ps.
+     - The crossings check of sign-off, and the hold-buffer count after
+       the clock tree in runs/
+   * - L5
+     - A bin range written in two registers can be taken between the two
+       writes, and a whole average runs on a mixed range.
+     - Medium
+     - Shadow registers with a commit command. The snapshot takes only the
+       committed set.
+     - ``test=config`` writes shadow registers across an average start
+       and commits them at the next one.
+   * - B1
+     - M6 and M8 are both horizontal, so without M7 metal the M9 pins
+       reach nothing below M8. An M7 strap wider than minimum covers
+       reserved tracks.
+     - High
+     - M7 stripes of 0.032 um on unreserved tracks at the M5 strap pitch,
+       about 3.6% of the usable tracks.
+     - The grid and IR checks of sign-off, and the M7 reservation check on
+       the routed database
+   * - B2
+     - A 26 um butterfly channel holds 739 um² after its halos against
+       774 um² for one unit at full density. The platform's 10 um halo
+       leaves no width in the averaging channel.
+     - Medium
+     - FFT region 72 um wide with 36 um channels, twiddle ROM east of the
+       banks, term accumulate north of the averaging banks, 2 um halos.
+     - Placement density and the global-route congestion map in runs/
+   * - B3
+     - The split adds to 51,000 cells at synthesis, and placement adds
+       about 4,700, so the block places about 7% over 52,000.
+     - Medium
+     - A synthesis budget of about 47,000 cells, with ``BUTTERFLIES``
+       chosen on the placed count.
+     - Cell counts at synthesis and after placement in the run table
+   * - B4
+     - On a 180.000 um die the last M7 track has index 2,812, which is
+       1 mod 3, so a copy mirrored east to west puts the block's wires on
+       the top's reserved tracks.
+     - Medium
+     - Die width 0.032 + 0.192 n um, and the block's x origin on the top's
+       0.192 um grid, stated in the integration notes.
+     - The M7 reservation check on the routed database and on the LEF
+       abstract
+
+2 Second review
+===============
+
+The fixed plan was reviewed again in the same way, because the fixes above
+changed the architecture. Its six cases and the decisions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Case
+     - Decision
+     - Test or run
+   * - After a core reset or a coefficient load, the first Newton step used
+       coefficients that the predistorter did not hold.
+     - Fixed. Loads apply only between averages. After a load or a core
+       reset the engine sends all eight current coefficients and waits the
+       settle time before the first pair.
+     - ``test=closed_loop`` and ``test=core_reset`` check that no stream
+       beat is taken before the update, and the loop converges again after
+       ``rst_n`` alone.
+   * - Hold between ``clk`` and ``axil_clk`` had no allowance for skew
+       between the two clock pins.
+     - Fixed in the constraints. 20 ps of pin-to-pin skew is added to the
+       setup and hold uncertainty between the clocks, in both directions
+       and at both corners. The integration notes bound the pin skew to
+       20 ps as a top-level check.
+     - Setup and hold sign-off in ``func`` at SS and FF
+   * - The settle wait did not remove old samples held by stalled streams.
+     - Fixed. During the settle wait both streams are accepted and
+       discarded, and capture starts only at a block marker after it. The
+       settle time must cover the front end's buffering.
+     - Each testbench run with several averages checks that a held marker
+       beat and stale filler are dropped during the settle wait.
+   * - A core reset during capture could leave the streams misaligned.
+     - Fixed with a block marker (``ref_tuser``, ``obs_tuser``) on both
+       streams. Each stream discards beats until its marker.
+     - ``test=core_reset`` resets the core in mid-capture with unequal
+       beat counts and checks the next pair exactly.
+   * - The pass counter did not show a read taken during a final pass.
+     - Fixed. PASS_COUNT increments when a pass starts and when it ends,
+       so it is odd while a pass runs.
+     - ``test=workload`` and ``test=config`` read an odd PASS_COUNT during
+       a pass.
+   * - Commands written during a core reset were acknowledged and lost.
+     - Fixed. The register file accepts no write while the core is in
+       reset.
+     - ``test=core_reset`` writes a load during a core reset, which is
+       held off and then applied.

@@ -1,0 +1,476 @@
+======================================
+Ilmenite-IMDC interface specification
+======================================
+
+1 Ports
+=======
+
+Ilmenite-IMDC has two AXI4-Stream capture inputs from the digital front end,
+a valid/ready coefficient output toward the predistorter, an AXI4-Lite slave
+for control and status, and scan ports. Inputs are captured in a flop and
+outputs other than ``scan_out`` are driven from a flop. The ready inputs
+``coef_ready``, ``s_axil_bready`` and ``s_axil_rready`` each enable the
+output register of their handshake, with the next beat staged behind it,
+so no beat is repeated or dropped. No other path runs from an input
+port to an output port. The ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz
+   * - ``axil_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges aligned
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, asserted low, asynchronous at the pin
+   * - ``axil_rst_n``
+     - in
+     - 1
+     -
+     - AXI4-Lite reset, asserted low, asynchronous at the pin
+   * - ``ref_tdata``
+     - in
+     - 64
+     - ``clk``
+     - Reference beat, two samples
+   * - ``ref_tvalid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``ref_tuser``
+     - in
+     - 1
+     - ``clk``
+     - Block marker, 1 on the first beat of a 256-beat block
+   * - ``ref_tready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``obs_tdata``, ``obs_tvalid``, ``obs_tuser``, ``obs_tready``
+     -
+     -
+     - ``clk``
+     - Observation stream, as the reference stream
+   * - ``coef_data``
+     - out
+     - 36
+     - ``clk``
+     - {Q[17:0], I[17:0]} of one coefficient
+   * - ``coef_index``
+     - out
+     - 3
+     - ``clk``
+     - Coefficient index, 0 to 7
+   * - ``coef_last``
+     - out
+     - 1
+     - ``clk``
+     - 1 on index 7
+   * - ``coef_valid``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``coef_ready``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 12
+     - ``axil_clk``
+     - Byte address, bits 1:0 ignored
+   * - ``s_axil_wdata``, ``s_axil_rdata``
+     - in, out
+     - 32
+     - ``axil_clk``
+     -
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``axil_clk``
+     -
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - out
+     - 2
+     - ``axil_clk``
+     - Always OKAY
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``,
+       ``s_axil_arvalid``, ``s_axil_rready``
+     - in
+     - 1
+     - ``axil_clk``
+     -
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
+     - out
+     - 1
+     - ``axil_clk``
+     - Registered
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable and test enable of the clock gates
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Chain inputs, connected by the flow
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Chain outputs, tied low in the RTL and connected by the flow
+
+AWPROT and ARPROT are not ports.
+
+2 Capture streams
+=================
+
+2.1 Beat format
+---------------
+
+Each beat carries two consecutive samples in 16-bit two's complement, laid
+out as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 15:0
+     - I of sample 2m
+   * - 31:16
+     - Q of sample 2m
+   * - 47:32
+     - I of sample 2m+1
+   * - 63:48
+     - Q of sample 2m+1
+
+2.2 Capture
+-----------
+
+A block is 256 beats (512 samples), and its first beat carries the marker
+(``tuser`` = 1). While the engine captures, ``tready`` is high on each
+stream until that stream's block is complete. Each stream runs on a
+separate handshake. Beats with ``tuser`` = 0 are accepted and dropped until a beat
+with ``tuser`` = 1 arrives, which is beat 0 of the block, and beats 1 to 255
+follow. The marker of beats 1 to 255 is ignored. After beat 255 the
+stream's ``tready`` stays low until the next capture, so a stream that
+finishes first waits for the other. PAIR_COUNT increments when both
+streams are complete.
+
+During the settle wait both ``tready`` are high and all beats are accepted
+and dropped, markers included. In the other states, and in core reset,
+both ``tready`` are low.
+
+2.3 Front end obligations
+-------------------------
+
+The front end must send both streams with the same block structure, a
+marker every 256 beats, and the markers on corresponding beats, that is on
+beats whose samples belong to the same instant apart from the fractional
+delay that the rotator removes. Because each stream discards beats until
+its marker, a core reset during capture cannot leave the streams
+misaligned.
+
+The settle time (SETTLE, in core cycles) must cover the predistorter's
+latency from the acceptance of the last coefficient beat to the first
+sample produced with the new coefficients, plus the largest number of beats
+that the front end holds per stream while ``tready`` is low. Those beats
+drain at one per cycle during the settle wait, so no beat captured after it
+was produced with the old coefficients.
+
+3 Coefficient port
+==================
+
+An update is eight beats with ``coef_index`` 0 to 7 in order and
+``coef_last`` on index 7. Each beat carries the current coefficient
+{Q, I} of its index, changed or not. A beat is held with ``coef_valid``
+high until ``coef_ready`` accepts it, and beats can be accepted on
+consecutive cycles. The predistorter adds c times the basis term to its
+output and must apply the eight coefficients together when it accepts the
+beat with ``coef_last``.
+
+An update is sent after each Newton step, after a load is applied, and on
+the first enable after a core reset (zero coefficients, or the loaded ones
+if a load is pending). UPDATE_COUNT increments when the last beat of a
+Newton update is accepted. While ``coef_ready`` is low the engine waits
+with the beat unchanged, the streams are not accepted and no pair is
+measured. The settle wait starts after the last beat is accepted.
+
+4 AXI4-Lite slave
+=================
+
+4.1 Transfers
+-------------
+
+The slave decodes a 12-bit byte address and ignores bits 1:0. AW and W are
+accepted independently and in either order, and the write is performed when
+both are held, after which B is issued. No new AW or W is accepted until B
+has been accepted. One read is outstanding at a time. ``bresp`` and
+``rresp`` are always OKAY. An unmapped read returns 0, and a write to an
+unmapped or read-only address is ignored. ``wstrb`` applies per byte to the
+read-write registers. A bit of CMD counts only if the strobe of its byte is
+set. While the core is in reset, ``awready`` and ``wready`` stay low and no
+write is accepted, while reads complete normally.
+
+4.2 Registers
+-------------
+
+The registers are listed below. Fields not listed read as 0, and shadow
+registers read back their shadow value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Fields (default)
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] enable (0)
+   * - 0x004
+     - CMD
+     - W, reads 0
+     - [0] commit, [1] load, [2] clear. A 1 issues the command.
+   * - 0x008
+     - STATUS
+     - RO
+     - [2:0] engine state, [4] core in reset, [8] load pending,
+       [9] clear pending
+   * - 0x00C
+     - FLAGS
+     - RO, sticky
+     - [7:0] pr_zero[t], [15:8] coef_saturated[t], [16] avg_saturated.
+       Cleared by clear or core reset.
+   * - 0x010
+     - COUNT
+     - RW shadow
+     - [2:0] log2 of the average count (1). A write of 0 stores 1 and a
+       write of 7 stores 6.
+   * - 0x014
+     - DELAY
+     - RW shadow
+     - [6:0] delay D, signed, in 1/64 sample (0)
+   * - 0x018
+     - TERM_EN
+     - RW shadow
+     - [7:0] term enables (0)
+   * - 0x01C
+     - SETTLE
+     - RW shadow
+     - [19:0] settle time in core cycles (256). 0 skips the wait.
+   * - 0x020 + 4t
+     - RANGE_t
+     - RW shadow
+     - [8:0] first bin, [24:16] last bin (0, 0)
+   * - 0x040 + 8i
+     - INIT_I_i
+     - RW
+     - [17:0] initial coefficient I, read sign-extended (0)
+   * - 0x044 + 8i
+     - INIT_Q_i
+     - RW
+     - [17:0] initial coefficient Q, read sign-extended (0)
+   * - 0x080 + 8i
+     - COEF_I_i
+     - RO
+     - Current coefficient I, sign-extended
+   * - 0x084 + 8i
+     - COEF_Q_i
+     - RO
+     - Current coefficient Q, sign-extended
+   * - 0x0C0
+     - PAIR_COUNT
+     - RO
+     - Block pairs captured, 32-bit, wraps
+   * - 0x0C4
+     - UPDATE_COUNT
+     - RO
+     - Newton updates sent, 32-bit, wraps
+   * - 0x0C8
+     - PASS_COUNT
+     - RO
+     - Increments when a final pass starts and when it ends, so it is odd
+       while a pass runs
+   * - 0x0FC
+     - ID
+     - RO
+     - 0x494D4443
+   * - 0x100 + 8(4t+f)
+     - TERM_LO
+     - RO
+     - Bits 31:0 of sum f of term t. The read latches bits 41:32.
+   * - 0x104 + 8(4t+f)
+     - TERM_HI
+     - RO
+     - Bits 41:32 latched by the latest TERM_LO read, sign-extended
+
+The indices t and i run from 0 to 7, and the sum index f is 0 for C_re, 1 for
+C_im, 2 for Po and 3 for Pr. The engine state codes are 0 IDLE, 1 SEND,
+2 SETTLE, 3 CAPTURE, 4 FFT, 5 SPECTRAL, 6 FINAL and 7 NEWTON. The average
+count is 2\ :sup:`COUNT`, from 2 to 64.
+
+4.3 Configuration and commands
+------------------------------
+
+COUNT, DELAY, TERM_EN, SETTLE and RANGE_0 to RANGE_7 are shadow registers.
+A commit copies all of them into the committed set in one ``axil_clk``
+cycle. The engine takes a snapshot of the committed count, delay, term
+enables and ranges at the start of each average, and reads the committed
+SETTLE when a settle wait starts. CTRL and the INIT registers act directly.
+
+Load and clear are commands to the core. A load copies the eight INIT pairs
+into the current coefficients in one cycle and is applied only between
+averages, in IDLE or after the settle wait of an update. The engine then
+sends the coefficients and waits the settle time. A clear clears FLAGS and
+acts at once in any state. Each command shows as pending in STATUS from its
+write until the core has acted on it.
+
+4.4 Reading results
+-------------------
+
+The term sums keep the results of the last final pass until the next pass
+starts and clears them. A TERM_LO read returns bits 31:0 and latches bits
+41:32 of the same value, which the next TERM_HI read returns. To read a
+complete set of results, software reads PASS_COUNT, then the TERM_LO and
+TERM_HI pairs it needs, then PASS_COUNT again, and accepts the results only
+if both PASS_COUNT readings are equal and even. PASS_COUNT changes no later
+than the first change of a sum at the start of a pass, and no earlier than
+the last change at its end.
+
+A load replaces all eight coefficients in one cycle. During the Newton step
+the coefficients change one part at a time. A set of COEF readings taken
+without a load in between is consistent if UPDATE_COUNT reads u and
+PASS_COUNT reads 2u both before and after it, because then each final
+pass has been followed by its update.
+
+5 Resets
+========
+
+Each reset pin must be held low for at least four rising edges of its
+clock, with that clock running. The ports of a domain are quiet from the
+third rising edge of its clock after the pin falls, and can become active
+from the third rising edge after the pin rises. The register file sees the
+core reset through one more flop, so ``awready`` and ``wready`` stay low
+for one more ``axil_clk`` cycle. The behaviour at the ports while one reset
+is asserted alone is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - ``rst_n`` alone
+     - ``axil_rst_n`` alone
+   * - ``ref_tready``, ``obs_tready``
+     - Low
+     - Low once the cleared enable reaches a capture, which is abandoned.
+       A pair in its FFT or spectral pass completes first.
+   * - ``coef_valid``
+     - Low, an update in progress is cut short
+     - As in operation. An update in progress completes.
+   * - ``s_axil_awready``, ``s_axil_wready``
+     - Low, writes wait
+     - Low
+   * - ``s_axil_arready``, ``s_axil_rvalid``, ``s_axil_bvalid``
+     - As in operation
+     - Low, a transfer in progress is dropped
+   * - Register reads
+     - Core values read as reset (zero coefficients, counters, flags and
+       sums), STATUS[4] = 1
+     - No read is accepted
+
+A core reset also discards a pending load or clear, and makes a send of the
+coefficients pending for the next enable. An AXI4-Lite reset returns the
+registers to their defaults, clears the TERM_HI latch, and discards a pending
+load or clear without issuing it. The AXI4-Lite master must be reset with
+``axil_rst_n``. A write or read presented in the first ``axil_clk`` cycle
+after either reset ends completes normally, and a write waits only while
+the core is still in reset. After a core reset the streams are accepted
+and coefficients sent only once the enable is set.
+
+6 Concurrent requests
+=====================
+
+The outcome wherever two requests meet on one register or resource is
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Shadow register write and commit
+     - Writes are performed one at a time. A commit copies each shadow
+       write whose response was issued before the commit's write.
+   * - Commit while the core takes its snapshot
+     - The snapshot holds the whole old set or the whole new set, never a
+       mix. On the same core edge it holds the old set.
+   * - Shadow write or commit during an average or a settle wait
+     - No effect on the running average or wait.
+   * - Load or clear written while the same command is pending
+     - Absorbed by the pending command, which acts once.
+   * - INIT write while a load is pending
+     - The load applies the INIT values held when it is applied.
+   * - Load and clear in one CMD write
+     - Both are issued and act independently.
+   * - Clear and a flag event in the same core cycle
+     - The flag is set after the clear.
+   * - TERM_LO read during a final pass
+     - Returns a partial sum. The PASS_COUNT rule of section 4.4 rejects
+       it.
+   * - TERM_HI after a TERM_LO of another sum
+     - Returns bits 41:32 of the sum read by the latest TERM_LO. Before any
+       TERM_LO read since the AXI4-Lite reset it returns 0.
+   * - AXI4-Lite write and read of one address in flight together
+     - The order is free. The read returns the whole old or the whole new
+       value.
+   * - Counter or status read while it changes
+     - The order is free. The read returns the old or the new value.
+   * - Write during core reset
+     - Held off with ``awready`` and ``wready`` low, then completed after
+       the reset. It is not lost.
+   * - Load or clear pending when a reset of either domain starts
+     - Discarded. STATUS shows no pending command after the reset.
+   * - ``coef_ready`` low
+     - The beat is held and the engine waits. No stream beat is accepted
+       and no data is lost.
+   * - Core reset during an update
+     - The update is cut short. A complete update follows the next enable.
+   * - Enable cleared during the FFT or spectral pass
+     - The engine stops at the end of the pair without an update, and the
+       partial average is abandoned. If the enable is set again before the
+       pair ends, the average continues.
+   * - Enable cleared after the final pass has started
+     - The update is sent and its settle wait completes, then the engine
+       stops.
+   * - Enable cleared during a capture
+     - The capture is abandoned at once and PAIR_COUNT is unchanged.
+   * - Marker on beats 1 to 255 of a block, or during the settle wait
+     - Ignored, or dropped with the beat.
