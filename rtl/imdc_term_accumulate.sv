@@ -1,0 +1,187 @@
+// ----------------------------------------------------------------------------
+// imdc_term_accumulate.sv
+// Final pass, averages summed per IMD term
+// ----------------------------------------------------------------------------
+module imdc_term_accumulate (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic                  final_start,
+  input  logic [7:0]            term_en,
+  input  logic [7:0][8:0]       first,
+  input  logic [7:0][8:0]       last,
+  output logic                  final_read,
+  output logic [8:0]            final_bin,
+  input  logic [127:0]          even_data,
+  input  logic [127:0]          odd_data,
+  output logic                  final_done,
+  output logic                  final_active,
+  output logic [7:0][3:0][41:0] term_acc
+);
+
+  // ==========================================================================
+  // Bin sequence
+  // ==========================================================================
+
+  // A bin issued here is read from its bank two edges later and its data
+  // is registered at the third, which is where the term is decoded.
+  localparam int READ_LATENCY = 3;
+
+  logic                          clear;
+  logic [READ_LATENCY-1:0]       pipe_valid;
+  logic [READ_LATENCY-1:0]       pipe_last;
+  logic [READ_LATENCY-1:0][8:0]  pipe_bin;
+  logic                          data_valid;
+  logic                          data_last;
+  logic [8:0]                    data_bin;
+  logic                          loop_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      final_read <= 1'b0;
+      final_bin  <= '0;
+    end else if (final_start) begin
+      final_read <= 1'b1;
+      final_bin  <= '0;
+    end else if (final_read) begin
+      final_read <= (final_bin != 9'd511);
+      final_bin  <= final_bin + 9'd1;
+    end else begin
+      final_bin  <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_bin <= {pipe_bin[READ_LATENCY-2:0], final_bin};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pipe_valid <= '0;
+      pipe_last  <= '0;
+      clear      <= 1'b0;
+      loop_last  <= 1'b0;
+    end else begin
+      pipe_valid <= {pipe_valid[READ_LATENCY-2:0], final_read};
+      pipe_last  <= {pipe_last[READ_LATENCY-2:0], final_read & (final_bin == 9'd511)};
+      clear      <= final_start;
+      loop_last  <= data_valid & data_last;
+    end
+  end
+
+  assign data_valid = pipe_valid[READ_LATENCY-1];
+  assign data_last  = pipe_last[READ_LATENCY-1];
+  assign data_bin   = pipe_bin[READ_LATENCY-1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      final_active <= 1'b0;
+      final_done   <= 1'b0;
+    end else begin
+      final_active <= final_start | (final_active & ~loop_last);
+      final_done   <= loop_last;
+    end
+  end
+
+  // ==========================================================================
+  // Term decode
+  // ==========================================================================
+
+  // A bin in several ranges counts for the lowest enabled term
+  logic [7:0] hit;
+  logic [7:0] select_next;
+
+  for (genvar t = 0; t < 8; t++) begin : g_hit
+    assign hit[t] = term_en[t] & (data_bin >= first[t]) & (data_bin <= last[t]);
+
+    if (t == 0) begin : g_first
+      assign select_next[t] = data_valid & hit[t];
+    end else begin : g_next
+      assign select_next[t] = data_valid & hit[t] & ~(|hit[t-1:0]);
+    end
+  end
+
+  // ==========================================================================
+  // Addend
+  // ==========================================================================
+
+  logic [127:0] addend;
+
+  always_ff @(posedge clk) begin
+    addend <= data_bin[0] ? odd_data : even_data;
+  end
+
+  // ==========================================================================
+  // Accumulator groups, one per field
+  // ==========================================================================
+
+  // Each group holds the eight term registers of one field with its own adder
+  // and its own copy of the term select, so the loop of select, add and clear
+  // gate closes inside one placement cluster. Only the selected register is
+  // clocked. A clear or reset clocks all eight and forces the sum to zero.
+  logic zero;
+
+  assign zero = clear | reset;
+
+  for (genvar f = 0; f < 4; f++) begin : g_field
+    logic [7:0]       select;
+    logic [7:0][41:0] accumulator;
+    logic [41:0]      selected;
+    logic [41:0]      addend_wide;
+    logic [41:0]      sum;
+    logic [41:0]      next_value;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        select <= '0;
+      end else begin
+        select <= select_next;
+      end
+    end
+
+    // one-hot read of the selected term
+    always_comb begin
+      selected = '0;
+      for (int t = 0; t < 8; t++) begin
+        selected = selected | (accumulator[t] & {42{select[t]}});
+      end
+    end
+
+    // C fields sign-extended, powers zero-extended
+    if (f < 2) begin : g_signed
+      assign addend_wide = 42'(signed'(addend[32*f +: 32]));
+    end else begin : g_unsigned
+      assign addend_wide = 42'(addend[32*f +: 32]);
+    end
+
+    imdc_prefix_adder #(
+      .WIDTH (42)
+    ) u_adder (
+      .a   (selected),
+      .b   (addend_wide),
+      .sum (sum)
+    );
+
+    assign next_value = sum & {42{~zero}};
+
+    for (genvar t = 0; t < 8; t++) begin : g_term
+      logic        gated_clk;
+      logic [41:0] value;
+
+      imdc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (select[t] | zero),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        value <= next_value;
+      end
+
+      assign accumulator[t] = value;
+      assign term_acc[t][f] = value;
+    end
+  end
+
+endmodule
