@@ -16,7 +16,7 @@ port toward the predistorter. Control and status are on an AXI4-Lite slave.
 
 The block is hardened flat on ASAP7 at 1.0 GHz as one level named ``imdc``
 with top module ``imdc``. It holds about 52,000 standard cells and six SRAM
-macros as placed. The parameter ``BUTTERFLIES`` (1 or 2, default 2) sets the
+macros as placed. The parameter ``BUTTERFLIES`` (1 or 2, default 1) sets the
 number of butterfly units, and the other units are at full size for either
 value. The ports, the stream format and the registers are specified in the
 interface specification.
@@ -698,6 +698,14 @@ synthesis budget is about 47,000 cells. The first synthesis counts the
 cells, and ``BUTTERFLIES`` is set to bring the placed count nearest 52,000.
 One butterfly unit saves about 6,000 cells and places about 49,700.
 
+The first synthesis of the full RTL gave 53,637 cells with two butterfly
+units and 47,200 with one, so the trial synthesis ran over its budget.
+Adding the cells that placement brings, two units would place about 58,300
+cells and one unit about 51,900. ``BUTTERFLIES`` is therefore 1, and a
+block pair takes at most 5,700 cycles (5,512 measured in the workload run
+of the testbench) in place of 3,400. The BUILD register reports the
+butterfly count, and the testbench applies the limit that belongs to it.
+
 10 Measured figures
 ===================
 
@@ -710,7 +718,7 @@ Quantity                                Target or estimate    Measured
 Standard cells as placed                52,000                See runs/
 Cell area                               6,700 um²             See runs/
 Core                                    180 x 112 um          See runs/
-Block pair, two butterfly units         3,200 cycles          See runs/
+Block pair, one butterfly unit          5,594 cycles          See runs/
 Setup WNS at SS, hold WNS at SS and FF  0 ps or better        See runs/
 Static IR drop per rail                 Within 2%             See runs/
 SLVT share of cells                     At most 28%           See runs/

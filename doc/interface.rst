@@ -317,6 +317,10 @@ registers read back their shadow value.
      - RO
      - Increments when a final pass starts and when it ends, so it is odd
        while a pass runs
+   * - 0x0F8
+     - BUILD
+     - RO
+     - Number of butterfly units, 1 or 2 (the parameter ``BUTTERFLIES``)
    * - 0x0FC
      - ID
      - RO

@@ -303,6 +303,7 @@ ADDR_COEF         = 0x080
 ADDR_PAIR_COUNT   = 0x0C0
 ADDR_UPDATE_COUNT = 0x0C4
 ADDR_PASS_COUNT   = 0x0C8
+ADDR_BUILD        = 0x0F8
 ADDR_ID           = 0x0FC
 ADDR_TERM         = 0x100
 
@@ -346,7 +347,8 @@ def merge(old, data, strobe):
 
 class Engine:
 
-    def __init__(self):
+    def __init__(self, butterflies=1):
+        self.butterflies = butterflies
         self.events = []
         self.idle = True
         self.load_copy = 0
@@ -451,6 +453,8 @@ class Engine:
             return self.update_count
         if address == ADDR_PASS_COUNT:
             return self.pass_count
+        if address == ADDR_BUILD:
+            return self.butterflies
         if address == ADDR_ID:
             return ID_VALUE
         if ADDR_TERM <= address < ADDR_TERM + 0x100:

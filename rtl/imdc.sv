@@ -3,7 +3,7 @@
 // Intermodulation calibration engine, top level
 // ----------------------------------------------------------------------------
 module imdc #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic        clk,
   input  logic        axil_clk,
@@ -138,7 +138,9 @@ module imdc #(
   // Register file
   // ==========================================================================
 
-  imdc_axil_regfile u_regfile (
+  imdc_axil_regfile #(
+    .BUTTERFLIES (BUTTERFLIES)
+  ) u_regfile (
     .clk            (axil_clk),
     .reset          (axil_reset),
     .scan_en        (scan_en),

@@ -178,10 +178,39 @@ module imdc_average (
 
   assign old_word = ({128{take_even}} & even_data) | ({128{take_odd}} & odd_data);
 
-  assign sum_c_re = 33'(signed'(old_word[31:0]))  + 33'(term_c_re);
-  assign sum_c_im = 33'(signed'(old_word[63:32])) + 33'(term_c_im);
-  assign sum_po   = 33'(old_word[95:64])  + 33'(term_po);
-  assign sum_pr   = 33'(old_word[127:96]) + 33'(term_pr);
+  // Prefix adders instead of a plain sum, because the generic adder map left
+  // ripple carries on this stage and it missed the cycle in trial placement.
+  imdc_prefix_adder #(
+    .WIDTH (33)
+  ) u_add_c_re (
+    .a   (33'(signed'(old_word[31:0]))),
+    .b   (33'(term_c_re)),
+    .sum (sum_c_re)
+  );
+
+  imdc_prefix_adder #(
+    .WIDTH (33)
+  ) u_add_c_im (
+    .a   (33'(signed'(old_word[63:32]))),
+    .b   (33'(term_c_im)),
+    .sum (sum_c_im)
+  );
+
+  imdc_prefix_adder #(
+    .WIDTH (33)
+  ) u_add_po (
+    .a   (33'(old_word[95:64])),
+    .b   (33'(term_po)),
+    .sum (sum_po)
+  );
+
+  imdc_prefix_adder #(
+    .WIDTH (33)
+  ) u_add_pr (
+    .a   (33'(old_word[127:96])),
+    .b   (33'(term_pr)),
+    .sum (sum_pr)
+  );
 
   // sat32s on C, sat32u on P
   assign overflow[0] = sum_c_re[32] ^ sum_c_re[31];

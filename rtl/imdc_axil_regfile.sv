@@ -2,7 +2,9 @@
 // imdc_axil_regfile.sv
 // Control and status registers on AXI4-Lite
 // ----------------------------------------------------------------------------
-module imdc_axil_regfile (
+module imdc_axil_regfile #(
+  parameter int BUTTERFLIES = 1
+) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
@@ -398,6 +400,8 @@ module imdc_axil_regfile (
         default: begin
           if (read_address[2:0] == 3'd7) begin
             register_word = ID_VALUE;
+          end else if (read_address[2:0] == 3'd6) begin
+            register_word = 32'(BUTTERFLIES);
           end
         end
       endcase

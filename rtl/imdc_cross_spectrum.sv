@@ -34,8 +34,8 @@ module imdc_cross_spectrum (
 
   logic signed [32:0] c_re;
   logic signed [32:0] c_im;
-  logic signed [32:0] po;
-  logic signed [32:0] pr;
+  logic [31:0]        po;
+  logic [31:0]        pr;
 
   // Yo_re Yr_re + Yo_im Yr_im
   imdc_product_sum #(
@@ -66,31 +66,23 @@ module imdc_cross_spectrum (
   );
 
   // Yo_re^2 + Yo_im^2
-  imdc_product_sum #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .SUBTRACT (1'b0)
+  imdc_square_sum #(
+    .WIDTH (16)
   ) u_po (
-    .clk     (clk),
-    .a0      (observation_re),
-    .b0      (observation_re),
-    .a1      (observation_im),
-    .b1      (observation_im),
-    .product (po)
+    .clk (clk),
+    .a0  (observation_re),
+    .a1  (observation_im),
+    .sum (po)
   );
 
   // Yr_re^2 + Yr_im^2
-  imdc_product_sum #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .SUBTRACT (1'b0)
+  imdc_square_sum #(
+    .WIDTH (16)
   ) u_pr (
-    .clk     (clk),
-    .a0      (reference_re),
-    .b0      (reference_re),
-    .a1      (reference_im),
-    .b1      (reference_im),
-    .product (pr)
+    .clk (clk),
+    .a0  (reference_re),
+    .a1  (reference_im),
+    .sum (pr)
   );
 
   // ==========================================================================
@@ -101,8 +93,8 @@ module imdc_cross_spectrum (
   // the count must be at least 2 (count_log2 of 1 or more).
   logic signed [32:0] shifted_c_re;
   logic signed [32:0] shifted_c_im;
-  logic [32:0]        shifted_po;
-  logic [32:0]        shifted_pr;
+  logic [31:0]        shifted_po;
+  logic [31:0]        shifted_pr;
 
   assign shifted_c_re = c_re >>> count_log2;
   assign shifted_c_im = c_im >>> count_log2;
@@ -112,8 +104,8 @@ module imdc_cross_spectrum (
   always_ff @(posedge clk) begin
     term_c_re <= shifted_c_re[31:0];
     term_c_im <= shifted_c_im[31:0];
-    term_po   <= shifted_po[31:0];
-    term_pr   <= shifted_pr[31:0];
+    term_po   <= shifted_po;
+    term_pr   <= shifted_pr;
   end
 
   // ==========================================================================

@@ -62,8 +62,6 @@ module imdc_rotator (
   // The fine lookup waits for the coarse twiddle, which returns from the
   // transform unit TWIDDLE_LATENCY cycles after its index.
   logic [TWIDDLE_LATENCY-1:0][6:0] fine_select;
-  logic signed [15:0]              fine_cosine;
-  logic signed [15:0]              fine_sine;
   logic signed [15:0]              table_cosine;
   logic signed [15:0]              table_sine;
 
@@ -71,23 +69,72 @@ module imdc_rotator (
     fine_select <= {fine_select[TWIDDLE_LATENCY-2:0], phase[14], phase[5:0]};
   end
 
+  // The table is read with its negate input low, and the half-turn sign is
+  // applied to the partial products instead. Every fine cosine is 32767 or
+  // 32766 and every fine sine is below 512, so only the lowest cosine bit
+  // and nine sine bits are kept.
   imdc_fine_table u_fine_table (
-    .negate (fine_select[TWIDDLE_LATENCY-1][6]),
+    .negate (1'b0),
     .index  (fine_select[TWIDDLE_LATENCY-1][5:0]),
     .cosine (table_cosine),
     .sine   (table_sine)
   );
 
+  // reduced table range
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (table_cosine[15:1] == 15'h3FFF && table_sine[15:9] == 7'd0)
+        else $error("imdc_rotator: fine factor %0d, %0d outside the reduced range", table_cosine, table_sine);
+    end
+  end
+
   // ==========================================================================
   // Rotation factor, coarse times fine
   // ==========================================================================
 
+  localparam int FACTOR_WIDTH = 32;
+  localparam int SINE_DIGITS  = 5;
+  localparam int FACTOR_ROWS  = SINE_DIGITS + 3;
+
+  // Rows carry their sign bit inverted, which leaves minus 2^(16+shift) per
+  // row: the sine digits at shifts 0 to 8, the cosine step at 0 and the
+  // coarse term at 15.
+  function automatic logic [FACTOR_WIDTH-1:0] factor_constant();
+    logic [FACTOR_WIDTH-1:0] value;
+    value = '0;
+    for (int j = 0; j < SINE_DIGITS; j++) begin
+      value = value - (FACTOR_WIDTH'(1) << (16 + 2 * j));
+    end
+    value = value - (FACTOR_WIDTH'(1) << 16);
+    value = value - (FACTOR_WIDTH'(1) << 31);
+    return value;
+  endfunction
+
+  localparam logic [FACTOR_WIDTH-1:0] FACTOR_CONSTANT = factor_constant();
+
+  // The multiple is complemented ahead of the select, and a zero digit
+  // then selects zero with its +1 masked.
+  function automatic logic [16:0] booth_row(
+    input logic [15:0] multiplicand,
+    input logic        use_single,
+    input logic        use_double,
+    input logic        negative
+  );
+    logic [16:0] single;
+    logic [16:0] double;
+    logic [16:0] selected;
+    single   = {multiplicand[15], multiplicand} ^ {17{negative}};
+    double   = {multiplicand, 1'b0} ^ {17{negative}};
+    selected = ({17{use_single}} & single) | ({17{use_double}} & double);
+    return {~selected[16], selected[15:0]};
+  endfunction
+
   logic signed [15:0] coarse_re;
   logic signed [15:0] coarse_im;
-  logic signed [32:0] factor_product_re;
-  logic signed [32:0] factor_product_im;
-  logic signed [15:0] factor_rounded_re;
-  logic signed [15:0] factor_rounded_im;
+  logic               fine_negate;
+  logic               fine_step;
+  logic [8:0]         fine_sine;
+  logic [1:0][15:0]   factor_rounded;
   logic signed [15:0] factor_re;
   logic signed [15:0] factor_im;
 
@@ -95,57 +142,90 @@ module imdc_rotator (
   always_ff @(posedge clk) begin
     coarse_re   <= rot_tw_data[15:0];
     coarse_im   <= rot_tw_data[31:16];
-    fine_cosine <= table_cosine;
-    fine_sine   <= table_sine;
+    fine_negate <= fine_select[TWIDDLE_LATENCY-1][6];
+    fine_step   <= ~table_cosine[0];
+    fine_sine   <= table_sine[8:0];
   end
 
-  // Wc_re Cf + Wc_im Sf
-  imdc_product_sum #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .SUBTRACT (1'b0)
-  ) u_factor_re (
-    .clk     (clk),
-    .a0      (coarse_re),
-    .b0      (fine_cosine),
-    .a1      (coarse_im),
-    .b1      (fine_sine),
-    .product (factor_product_re)
-  );
+  // With s = -1 past one half turn and Cf = 32767 - fine_step, part 0 is
+  // s (Wc_re 2^15 - (1 + fine_step) Wc_re + Wc_im Sf) and part 1 is
+  // s (Wc_im 2^15 - (1 + fine_step) Wc_im - Wc_re Sf).
+  for (genvar p = 0; p < 2; p++) begin : g_factor
+    logic [15:0]                               cosine_operand;
+    logic [15:0]                               sine_operand;
+    logic [2*SINE_DIGITS:0]                    padded;
+    logic [SINE_DIGITS-1:0]                    sine_carry;
+    logic [SINE_DIGITS-1:0][16:0]              sine_row;
+    logic [16:0]                               step_row;
+    logic                                      step_carry;
+    logic [16:0]                               coarse_row;
+    logic [FACTOR_ROWS-1:0][FACTOR_WIDTH-1:0] rows;
+    logic [FACTOR_WIDTH-1:0]                   sum;
 
-  // Wc_im Cf - Wc_re Sf
-  imdc_product_sum #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .SUBTRACT (1'b1)
-  ) u_factor_im (
-    .clk     (clk),
-    .a0      (coarse_im),
-    .b0      (fine_cosine),
-    .a1      (coarse_re),
-    .b1      (fine_sine),
-    .product (factor_product_im)
-  );
+    assign cosine_operand = (p == 0) ? coarse_re : coarse_im;
+    assign sine_operand   = (p == 0) ? coarse_im : coarse_re;
 
-  imdc_round_sat #(
-    .IN_WIDTH (33),
-    .SHIFT    (15)
-  ) u_factor_round_re (
-    .value  (factor_product_re),
-    .result (factor_rounded_re)
-  );
+    // sine digits
+    assign padded = {1'b0, fine_sine, 1'b0};
 
-  imdc_round_sat #(
-    .IN_WIDTH (33),
-    .SHIFT    (15)
-  ) u_factor_round_im (
-    .value  (factor_product_im),
-    .result (factor_rounded_im)
-  );
+    for (genvar j = 0; j < SINE_DIGITS; j++) begin : g_digit
+      logic [2:0] triplet;
+      logic       use_single;
+      logic       use_double;
+      logic       negative;
+
+      assign triplet    = padded[2*j+2 : 2*j];
+      assign use_single = triplet[1] ^ triplet[0];
+      assign use_double = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+      assign negative   = triplet[2] ^ fine_negate ^ (p == 1);
+
+      assign sine_row[j]   = booth_row(sine_operand, use_single, use_double, negative);
+      assign sine_carry[j] = negative & (use_single | use_double);
+    end
+
+    // cosine step, digit -s (1 + fine_step)
+    assign step_row   = booth_row(cosine_operand, ~fine_step, fine_step, ~fine_negate);
+    assign step_carry = ~fine_negate;
+
+    // coarse term, digit s at 2^15
+    assign coarse_row = booth_row(cosine_operand, 1'b1, 1'b0, fine_negate);
+
+    // Each +1 of a complemented row goes into a free low column of another row
+    for (genvar j = 0; j < SINE_DIGITS; j++) begin : g_sine_row
+      if (j == 0) begin : g_first
+        assign rows[j] = FACTOR_WIDTH'(sine_row[j]);
+      end else begin : g_next
+        assign rows[j] = (FACTOR_WIDTH'(sine_row[j]) << (2 * j)) | (FACTOR_WIDTH'(sine_carry[j-1]) << (2 * j - 2));
+      end
+    end
+
+    assign rows[SINE_DIGITS]   = FACTOR_WIDTH'(step_row);
+    assign rows[SINE_DIGITS+1] = (FACTOR_WIDTH'(coarse_row) << 15)
+                               | (FACTOR_WIDTH'(sine_carry[SINE_DIGITS-1]) << (2 * SINE_DIGITS - 2))
+                               | FACTOR_WIDTH'(step_carry);
+    assign rows[SINE_DIGITS+2] = FACTOR_CONSTANT | (FACTOR_WIDTH'(fine_negate) << 15);
+
+    imdc_row_sum #(
+      .ROWS  (FACTOR_ROWS),
+      .WIDTH (FACTOR_WIDTH)
+    ) u_row_sum (
+      .clk  (clk),
+      .rows (rows),
+      .sum  (sum)
+    );
+
+    imdc_round_sat #(
+      .IN_WIDTH (FACTOR_WIDTH),
+      .SHIFT    (15)
+    ) u_round (
+      .value  (sum),
+      .result (factor_rounded[p])
+    );
+  end
 
   always_ff @(posedge clk) begin
-    factor_re <= factor_rounded_re;
-    factor_im <= factor_rounded_im;
+    factor_re <= factor_rounded[0];
+    factor_im <= factor_rounded[1];
   end
 
   // ==========================================================================

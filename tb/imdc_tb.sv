@@ -893,6 +893,8 @@ module imdc_tb;
   initial begin
     int           file;
     string        line;
+    logic [31:0]  build_word;
+    bit           build_aborted;
     string        word;
     longint       first;
     longint       second;
@@ -1068,7 +1070,9 @@ module imdc_tb;
       end else if (word == "limit") begin
         watchdog_limit = first;
       end else if (word == "figure") begin
-        report_figure(first);
+        // The limit follows the butterfly count that BUILD reports.
+        axil_read(12'h0F8, build_word, build_aborted);
+        report_figure((build_word == 32'd2) ? first : second);
       end else if (word == "end") begin
         break;
       end else begin

@@ -36,6 +36,7 @@ COEF         = 0x080
 PAIR_COUNT   = 0x0C0
 UPDATE_COUNT = 0x0C4
 PASS_COUNT   = 0x0C8
+BUILD        = 0x0F8
 ID           = 0x0FC
 TERM         = 0x100
 
@@ -54,6 +55,10 @@ STATE_FINAL    = 6
 STATE_NEWTON   = 7
 
 MASK32 = 0xFFFFFFFF
+
+# Block-pair limits in cycles, by the butterfly count that BUILD reports
+PAIR_LIMIT_TWO_UNITS = 3400
+PAIR_LIMIT_ONE_UNIT  = 5700
 
 # The bench starts the next block this many cycles after a settle wait ends
 SETTLE_MARGIN = 64
@@ -443,7 +448,7 @@ class Run:
             self.stream.append(("block", self.block_id(pair[1]), self.block_id(pair[2]), tag))
         else:
             self.stream.append(("closed", self.block_id(pair[1]), pair[2], tag))
-        self.cycles += 4000
+        self.cycles += 6000
         return len(self.stream) - 1
 
     def cross(self, branch, pair, delay):
@@ -632,7 +637,7 @@ def run_workload():
             numbers = run.average(pairs)
         run.checks_after(numbers)
 
-    run.emit("figure", 3400)
+    run.emit("figure", PAIR_LIMIT_TWO_UNITS, PAIR_LIMIT_ONE_UNIT)
     run.finish()
     return run
 
@@ -707,8 +712,11 @@ def run_limits():
     run.check_counters()
     run.check_coef_registers()
     run.check_terms(fields=(0, 3))
-    for address in (CMD, 0x0CC, 0x0F8, 0x200, 0x7FC, 0xFFC):
+    for address in (CMD, 0x0CC, 0x0F4, 0x200, 0x7FC, 0xFFC):
         run.read(address, 0)
+
+    # BUILD holds the butterfly count, 1 or 2
+    run.read(BUILD, 0, mask=0xFFFFFFFC)
 
     # field limits, strobes and read-only addresses
     run.write(COUNT, 7)
