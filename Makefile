@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, sign-off and hand-off views of the imdc block
+# ----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 8
+FLOW_VARIANT ?= base
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS   := $(WORK_HOME)/results/asap7/imdc/$(FLOW_VARIANT)
+VIEWS     := $(CURDIR)/build/views
+
+# The platform sets DONT_USE_CELLS after the design configuration, so the
+# list goes on the command line. DFFHQx4 has no scan twin and is kept out.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: synth floorplan place cts route final report signoff views test test-function test-place clean
+
+# ---- Flow stages -----------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# Figures of one stage, e.g. make report STAGE=3_place
+report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/report_stage.tcl REPORT_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
+
+# ---- Sign-off --------------------------------------------------------------
+
+signoff: final
+	signoff run signoff/imdc.toml -D variant=$(FLOW_VARIANT)
+
+# ---- Continuous integration -----------------------------------------------
+
+CI_VARIANT := ci
+CI_RESULTS := $(WORK_HOME)/results/asap7/imdc/$(CI_VARIANT)
+CI_OUT     := build/signoff
+
+test: test-function test-place
+
+# Model self-checks, then the testbench and its mutants on the RTL
+test-function:
+	python3 -m pytest -q model
+	signoff run signoff/imdc.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+# Through global placement, then the placed database against its targets
+test-place:
+	$(MAKE) place FLOW_VARIANT=$(CI_VARIANT)
+	bash tests/checks/check_placed_test.sh $(CI_RESULTS)/3_place.odb
+	openroad -no_splash -python -exit tools/check_floorplan.py $(CI_RESULTS)/3_place.odb \
+	  --floorplan $(CI_RESULTS)/2_floorplan.odb --chains $(CI_RESULTS)/scan_chains.json --config flow/config.mk
+	python3 tests/checks/check_floorplan_test.py $(CI_RESULTS)/3_place.odb
+	signoff run signoff/imdc.toml --early $(CI_RESULTS)/3_place.odb --out $(CI_OUT)/early
+
+# ---- Hand-off views --------------------------------------------------------
+
+# Each timing view is written in a session of its own corner, because with
+# both corners loaded the fast view takes the slow clock-to-output.
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(RESULTS)/imdc_$$corner.lib $(VIEWS)/; \
+	done
+	cp $(RESULTS)/imdc.lef     $(VIEWS)/imdc.lef
+	cp $(RESULTS)/6_final.gds  $(VIEWS)/imdc.gds
+	cp $(RESULTS)/6_final.v    $(VIEWS)/imdc.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/imdc.spef
+	cp -r constraints $(VIEWS)/
+
+clean:
+	rm -rf $(WORK_HOME) $(VIEWS)

@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# ORFS design configuration of the imdc block
+# ----------------------------------------------------------------------------
+
+PROJECT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS    := $(PROJECT_DIR)/flow/scripts
+export CONSTRAINTS_DIR := $(PROJECT_DIR)/constraints
+
+# A hook whose script is not in the tree yet leaves the stock step in place.
+hook = $(wildcard $(FLOW_SCRIPTS)/$(1))
+
+# ---- Design ----------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = imdc
+export DESIGN_NICKNAME = imdc
+
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+  $(PROJECT_DIR)/design.json))
+
+export FLOW_SDC_FILE = $(CONSTRAINTS_DIR)/imdc_flow.sdc
+export SDC_FILE      = $(FLOW_SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Neither macro has a layout in the platform.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---- Corners ---------------------------------------------------------------
+
+# The first Vt gives the flops and clock buffers. The specification allows
+# SLVT on at most 28% of the cells.
+export ASAP7_USE_VT = LVT SLVT
+
+# The platform maps at its fast corner unless told otherwise.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---- Synthesis -------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The stock adder map (FAx1, HAxp5) builds slow carry chains, so adders and
+# all other logic are left to the delay-driven ABC mapping.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+
+# ---- Floorplan -------------------------------------------------------------
+
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN       = 2
+export MACRO_PLACE_HALO  = 2 2
+
+export FOOTPRINT_TCL      = $(call hook,floorplan.tcl)
+export POST_FLOORPLAN_TCL = $(call hook,scan_swap.tcl)
+export PDN_TCL            = $(or $(call hook,pdn.tcl),$(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl)
+export POST_PDN_TCL       = $(call hook,m7_reservation.tcl)
+
+# ---- Placement -------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL = $(call hook,scan_stitch.tcl)
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
+
+# ---- Clock tree and repair -------------------------------------------------
+
+# Timing repair runs in the hook, after the SDC is read again against the
+# built tree, so that port budgets count from the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Hold is repaired 10 ps past zero, because the block reads a few ps worse
+# in flat timing at the top than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# ---- Reports ---------------------------------------------------------------
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# imdc.toml
+# Sign-off configuration of the imdc block
+# ----------------------------------------------------------------------------
+
+include = "signoff/imdc.limits.toml"
+design  = "design.json"
+
+related_clocks = [["clk", "axil_clk"]]
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/results/asap7/imdc/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/imdc/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/imdc/$variant/6_final.gds"
+
+# ---- Modes -----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/imdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/imdc_shift.sdc"]
+
+# ---- Port budgets ----------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their mission budgets while the chains shift.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# ---- Macros ----------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# ---- Scan ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after synthesis"
+
+# ---- Crossings -------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset pin, synchronized by two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axil_rst_n"]
+modes  = ["func"]
+reason = "asynchronous AXI4-Lite reset pin, synchronized by two flops on axil_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["shift"]
+reason = "while the chains shift, the tester holds both reset pins and the synchronizer flops are links of a chain"
