@@ -80,14 +80,6 @@ module imdc_rotator (
     .sine   (table_sine)
   );
 
-  // reduced table range
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (table_cosine[15:1] == 15'h3FFF && table_sine[15:9] == 7'd0)
-        else $error("imdc_rotator: fine factor %0d, %0d outside the reduced range", table_cosine, table_sine);
-    end
-  end
-
   // ==========================================================================
   // Rotation factor, coarse times fine
   // ==========================================================================
@@ -314,6 +306,14 @@ module imdc_rotator (
     end else begin
       valid_delay <= {valid_delay[LATENCY-2:0], in_valid};
       last_delay  <= {last_delay[LATENCY-2:0], in_valid & in_last};
+    end
+  end
+
+  // Reduced fine table range, checked when a valid bin reads the table
+  always_ff @(posedge clk) begin
+    if (valid_delay[TWIDDLE_LATENCY]) begin
+      assert (table_cosine[15:1] == 15'h3FFF && table_sine[15:9] == 7'd0)
+        else $error("imdc_rotator: fine factor %0d, %0d outside the reduced range", table_cosine, table_sine);
     end
   end
 
