@@ -75,7 +75,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 # Timing repair runs in the hook, after the SDC is read again against the
 # built tree, so that port budgets count from the mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# A BUFx12 tree on M5 keeps the insertion delay near 300 ps at 52,000 cells.
+# Gated branches are balanced in levels against the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # Hold is repaired 10 ps past zero, because the block reads a few ps worse
 # in flat timing at the top than alone.
@@ -84,3 +90,8 @@ export HOLD_SLACK_MARGIN = 10
 # ---- Reports ---------------------------------------------------------------
 
 export SKIP_REPORT_METRICS = 1
+
+# ---- Final report ----------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
