@@ -46,9 +46,11 @@ module imdc_row_sum #(
   // Compressor tree
   // ==========================================================================
 
-  // Four rows become two per level through 4:2 compressors, and a leftover
-  // group of three goes through one row of full adders. Carries out of the
-  // top column are dropped, because the sum is taken modulo 2^WIDTH.
+  // Four rows become two per level through 4:2 compressors built as in
+  // section 2.2.2 of Design and Realization of a High Speed 64 x 64-bit
+  // Multiplier for Low Power Applications, and a leftover group of three
+  // goes through one row of full adders. Carries out of the top column are
+  // dropped, because the sum is taken modulo 2^WIDTH.
 
   logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree;
 

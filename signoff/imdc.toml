@@ -97,3 +97,20 @@ scheme = "other"
 from   = ["rst_n", "axil_rst_n"]
 modes  = ["shift"]
 reason = "while the chains shift, the tester holds both reset pins and the synchronizer flops are links of a chain"
+
+# ---- Coverage --------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "imdc_average"
+text   = ["overflow[0] ?", "overflow[1] ?", "overflow[2] ?", "overflow[3] ?"]
+reason = "window outputs stay within 28,378 because the scaled FFT keeps the bin energy at the mean sample energy, so no cross product or power reaches 2^31 and no average field saturates (block specification, section 4.7)"
+
+[[coverage.exclude]]
+module = "imdc_control"
+text   = ["default: begin", "default:  state_code = CODE_IDLE;"]
+reason = "reset and every arm load one of the nine encoded states, so the other seven codes of the 4-bit state register never occur"
+
+[[coverage.exclude]]
+module = "imdc_newton"
+text   = ["default: begin"]
+reason = "reset and every arm load one of the five encoded states, so the other three codes of the 3-bit state register never occur"

@@ -129,6 +129,43 @@ def square_block(frequency, phase):
     return block
 
 
+def power_carries(power, shift):
+    """Bits 19 to 4 of the shifted power all set, so a first-pair sum propagates a carry from bit 4 to bit 20."""
+    return (power >> shift) >> 4 & 0xFFFF == 0xFFFF
+
+
+def carry_tone_block(frequency, shift, delay=None):
+    """One tone on an integer bin, tuned so that the bin's windowed power meets power_carries.
+    delay None tunes a reference block, otherwise an observation rotated by the delay."""
+    top = 1 << (20 + shift)
+    low = top - (1 << (4 + shift))
+    points = []
+    for real in range(math.isqrt(top)):
+        imag = math.isqrt(top - 1 - real * real)
+        if real * real + imag * imag >= low:
+            points.append(complex(real, imag))
+    if delay is None:
+        factor = 1.0
+    else:
+        r_re, r_im = model.rotation(frequency, delay)
+        factor = complex(r_re, r_im) / 32768.0
+
+    # Steer the tone's complex amplitude onto one lattice point after another.
+    # The window halves an isolated bin, so the amplitude moves by twice the miss.
+    for target in points:
+        amplitude = 2.0 * target / factor
+        for _ in range(12):
+            block = tone_block([(frequency, abs(amplitude), math.atan2(amplitude.imag, amplitude.real))])
+            bins = model.fft(block)
+            if delay is not None:
+                bins = model.rotate(bins, delay)
+            y_re, y_im = model.window(bins)[frequency]
+            if power_carries(y_re * y_re + y_im * y_im, shift):
+                return block
+            amplitude += 2.0 * (target - complex(y_re, y_im)) / factor
+    raise SystemExit("no tone found whose power carries across bits 4 to 20")
+
+
 def gained_tones(tones, bands, gains):
     """Apply a complex gain per band to tones that fall in it."""
     result = []
@@ -838,6 +875,13 @@ def run_limits():
     pairs = [("block", square_block(20, 1.1), square_block(20, 0.196)),
              ("block", square_block(-70, 0.4), square_block(-70, 0.982))]
     run.checks_after(run.average(pairs))
+
+    # power fields that carry from bit 4 to bit 20 in the averaging adders
+    # The pair goes in twice. A weak second pair would meet the same carry
+    # pattern at these bins and flip a wrong bit 20 back.
+    shift = run.committed.count
+    carry = ("block", carry_tone_block(300, shift), carry_tone_block(100, shift, run.committed.delay))
+    run.checks_after(run.average([carry, carry]))
     run.finish()
     return run
 
