@@ -9,8 +9,10 @@ set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
 
 # The stage's own SDC copy lost the tree flag, so read the project's again.
+# Clock wires are estimated on M5, as when the tree was built.
 if {[string match "4_*" $stage] || [string match "5_*" $stage] || [string match "6_*" $stage]} {
   set ::clock_tree_built 1
+  set_wire_rc -clock -layer M5
 }
 read_sdc $::env(FLOW_SDC_FILE)
 if {[string match "5_*" $stage] || [string match "6_*" $stage]} {

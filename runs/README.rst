@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. Setup WNS and TNS are at the
+SS corner with 5% derates and 30 ps uncertainty, hold at SS and FF with
+8 ps. Stages before the tree use ideal clocks. Overflow and DRC are not
+measured before global and detailed routing.
+
+.. table:: Run table.
+
+   ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
+   Run  Stage reached               WNS (ps)     TNS (ps)   Hold (ps)   Overfl.  DRC       Cells  Area um2  Record
+   ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
+   01   synthesis, 2 units, first   n/a          n/a        n/a         n/a      n/a       56301  11375     01
+   01   synthesis, 2 units          n/a          n/a        n/a         n/a      n/a       53637  11091     01
+   01   synthesis, 1 unit           n/a          n/a        n/a         n/a      n/a       47200  10249     01
+   02   stock clock tree, 2 units   see record   n/a        -146        n/a      n/a       62642  n/a       02
+   03A  placement, 1 unit           -38.1        -1969      n/a         n/a      n/a       47083  6924      03
+   03B  placement, 1 unit           -53.0        -7175      n/a         n/a      n/a       47085  6931      03
+   04   clock tree and repair       -22.2        -143       +8.9        n/a      n/a       56407  7778      04
+   ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
+
+Areas of run 01 include the six macros (3,932 um2); later areas are
+standard cells only, without taps and fill.
