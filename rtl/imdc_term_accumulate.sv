@@ -24,16 +24,16 @@ module imdc_term_accumulate (
   // ==========================================================================
 
   // A bin issued here is read from its bank two edges later and its data
-  // is registered at the third, which is where the term is decoded.
+  // is registered at the third.
   localparam int READ_LATENCY = 3;
 
   logic                          clear;
   logic [READ_LATENCY-1:0]       pipe_valid;
   logic [READ_LATENCY-1:0]       pipe_last;
-  logic [READ_LATENCY-1:0][8:0]  pipe_bin;
+  logic [READ_LATENCY-2:0][8:0]  pipe_bin;
   logic                          data_valid;
   logic                          data_last;
-  logic [8:0]                    data_bin;
+  logic                          data_odd;
   logic                          loop_last;
 
   always_ff @(posedge clk) begin
@@ -52,7 +52,8 @@ module imdc_term_accumulate (
   end
 
   always_ff @(posedge clk) begin
-    pipe_bin <= {pipe_bin[READ_LATENCY-2:0], final_bin};
+    pipe_bin <= {pipe_bin[READ_LATENCY-3:0], final_bin};
+    data_odd <= pipe_bin[READ_LATENCY-2][0];
   end
 
   always_ff @(posedge clk) begin
@@ -71,7 +72,6 @@ module imdc_term_accumulate (
 
   assign data_valid = pipe_valid[READ_LATENCY-1];
   assign data_last  = pipe_last[READ_LATENCY-1];
-  assign data_bin   = pipe_bin[READ_LATENCY-1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -87,17 +87,53 @@ module imdc_term_accumulate (
   // Term decode
   // ==========================================================================
 
-  // A bin in several ranges counts for the lowest enabled term
+  // Decode the term one stage ahead of the data, so that the operand of a bin
+  // can be chosen while the bin ahead of it is added.
+  logic [8:0] decode_bin;
+  logic       decode_valid;
   logic [7:0] hit;
-  logic [7:0] select_next;
+  logic [7:0] term_next;
 
+  assign decode_bin   = pipe_bin[READ_LATENCY-2];
+  assign decode_valid = pipe_valid[READ_LATENCY-2];
+
+  // A bin in several ranges counts for the lowest enabled term
   for (genvar t = 0; t < 8; t++) begin : g_hit
-    assign hit[t] = term_en[t] & (data_bin >= first[t]) & (data_bin <= last[t]);
+    assign hit[t] = term_en[t] & (decode_bin >= first[t]) & (decode_bin <= last[t]);
 
     if (t == 0) begin : g_first
-      assign select_next[t] = data_valid & hit[t];
+      assign term_next[t] = decode_valid & hit[t];
     end else begin : g_next
-      assign select_next[t] = data_valid & hit[t] & ~(|hit[t-1:0]);
+      assign term_next[t] = decode_valid & hit[t] & ~(|hit[t-1:0]);
+    end
+  end
+
+  // ==========================================================================
+  // Operand selects
+  // ==========================================================================
+
+  logic       same_next;
+  logic [7:0] data_term;
+  logic [7:0] select;
+  logic       forward;
+  logic [7:0] read_select;
+
+  // Forward the adder's sum to a bin of the same term as the bin ahead of it,
+  // because that sum is written only at the end of the cycle. A final_start
+  // zeroes both selects, because the sums are cleared as the operand loads.
+  assign same_next = |(term_next & data_term);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_term   <= '0;
+      select      <= '0;
+      forward     <= 1'b0;
+      read_select <= '0;
+    end else begin
+      data_term   <= term_next;
+      select      <= data_term;
+      forward     <= same_next & ~final_start;
+      read_select <= term_next & {8{~(same_next | final_start)}};
     end
   end
 
@@ -108,43 +144,38 @@ module imdc_term_accumulate (
   logic [127:0] addend;
 
   always_ff @(posedge clk) begin
-    addend <= data_bin[0] ? odd_data : even_data;
+    addend <= data_odd ? odd_data : even_data;
   end
 
   // ==========================================================================
   // Accumulator groups, one per field
   // ==========================================================================
 
-  // Each group holds the eight term registers of one field with its own adder
-  // and its own copy of the term select, so the loop of select, add and clear
-  // gate closes inside one placement cluster. Only the selected register is
-  // clocked. A clear or reset clocks all eight and forces the sum to zero.
+  // Only the selected register is clocked. A clear or reset clocks all eight
+  // and forces the written value to zero.
   logic zero;
 
   assign zero = clear | reset;
 
   for (genvar f = 0; f < 4; f++) begin : g_field
-    logic [7:0]       select;
     logic [7:0][41:0] accumulator;
-    logic [41:0]      selected;
+    logic [41:0]      stored;
+    logic [41:0]      operand;
     logic [41:0]      addend_wide;
     logic [41:0]      sum;
     logic [41:0]      next_value;
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        select <= '0;
-      end else begin
-        select <= select_next;
+    // stored sum of the next term
+    always_comb begin
+      stored = '0;
+      for (int t = 0; t < 8; t++) begin
+        stored = stored | (accumulator[t] & {42{read_select[t]}});
       end
     end
 
-    // one-hot read of the selected term
-    always_comb begin
-      selected = '0;
-      for (int t = 0; t < 8; t++) begin
-        selected = selected | (accumulator[t] & {42{select[t]}});
-      end
+    // operand, stored or forwarded
+    always_ff @(posedge clk) begin
+      operand <= (sum & {42{forward}}) | stored;
     end
 
     // C fields sign-extended, powers zero-extended
@@ -157,7 +188,7 @@ module imdc_term_accumulate (
     imdc_prefix_adder #(
       .WIDTH (42)
     ) u_adder (
-      .a   (selected),
+      .a   (operand),
       .b   (addend_wide),
       .sum (sum)
     );
