@@ -194,3 +194,30 @@ changed the architecture. Its six cases and the decisions are listed below.
        reset.
      - ``test=core_reset`` writes a load during a core reset, which is
        held off and then applied.
+
+3 Later changes
+===============
+
+Changes of the architecture after the reviews were worked through in the
+same way, with a failing case sought for each. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Change and case sought
+     - Finding
+     - Test or run
+   * - Operand register with forwarding in the term accumulate loop. Case
+       sought: bin k and bin k+1 of one term, where bin k's sum is not yet
+       in the accumulator when bin k+1's operand is read.
+     - Held. The operand takes the adder's sum whenever the two bins share
+       a term, and a bin of no term never sets the forward flag, so a term,
+       a bin of no term and the same term again reads the written sum (it
+       cannot occur anyway, since every term has one contiguous range).
+     - Comparison with the previous module over 4.2 million random cycles
+       with alternating and repeated terms, and every testbench run
+   * - One butterfly unit (``BUTTERFLIES`` = 1). Case sought: the block
+       pair within an average overrunning the figure for one unit.
+     - Held. 5,512 cycles against about 5,700.
+     - ``test=workload`` (FIGURE pair_cycles), run 01

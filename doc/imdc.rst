@@ -637,13 +637,16 @@ the macro pins. At 240 ps derated, it leaves about 700 ps, which absorbs the
 wire through the crowded M5 and M6 channels.
 
 The term accumulate is the loop that sets the clock, because consecutive
-bins can land on any term. The term select is decoded one stage ahead into a
-one-hot register, and the loop holds the one-hot read of the selected sum,
-a 42-bit parallel-prefix add and the clear gate. Each of the four fields has
-a separate adder and copy of the select, and only the selected register is
-clocked. The scan flop (SDFHx1 at SS) takes about 80 ps from clock to output
-and about 25 ps of setup, which leaves about 850 ps for the loop logic after
-the uncertainty.
+bins can land on any term. The term of each bin is decoded one stage ahead,
+and the operand of the next bin is loaded a cycle early, either from the
+accumulator of its term or, when two bins in a row belong to one term, from
+the adder's own sum. The loop therefore holds only the 42-bit
+parallel-prefix add and a two-way select into the operand register, and the
+read of the selected accumulator, the clear gate and the write of the
+accumulators lie outside it. Only the selected accumulator is clocked. The
+scan flop (SDFHx1 at SS) takes about 80 ps from clock to output and about
+25 ps of setup, which leaves about 850 ps for the loop logic after the
+uncertainty.
 
 The 16 x 16 complex products (17 x 16 in the butterfly) take two pipeline
 stages. The first stage forms the partial products with radix-4 Booth
