@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan place cts route final report signoff views test test-function test-place clean
+.PHONY: synth floorplan place cts route final report signoff checks views test test-function test-place clean
 
 # ---- Flow stages -----------------------------------------------------------
 
@@ -50,8 +50,21 @@ report:
 
 # ---- Sign-off --------------------------------------------------------------
 
+# The sign-off command, then the project's own checks; the verdict of both
+# decides the exit status.
 signoff: final
-	signoff run signoff/imdc.toml -D variant=$(FLOW_VARIANT)
+	status=0; \
+	signoff run signoff/imdc.toml -D variant=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# Targets that signoff does not measure, on the final database
+checks:
+	openroad -no_splash -python -exit tools/check_floorplan.py $(RESULTS)/6_final.odb \
+	  --floorplan $(RESULTS)/2_floorplan.odb --chains $(RESULTS)/scan_chains.json --config flow/config.mk
+	openroad -no_splash -python -exit tools/check_slvt.py $(RESULTS)/6_final.odb
+	$(MAKE) scan-shift DATABASE=$(RESULTS)/6_final.odb
+	$(MAKE) four-state
 
 # ---- Continuous integration -----------------------------------------------
 
@@ -65,6 +78,8 @@ test: test-function test-place
 test-function:
 	python3 -m pytest -q model
 	signoff run signoff/imdc.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	$(MAKE) four-state
+	bash tests/checks/four_state_test.sh
 
 # Through global placement, then the placed database against its targets
 test-place:
@@ -73,6 +88,8 @@ test-place:
 	openroad -no_splash -python -exit tools/check_floorplan.py $(CI_RESULTS)/3_place.odb \
 	  --floorplan $(CI_RESULTS)/2_floorplan.odb --chains $(CI_RESULTS)/scan_chains.json --config flow/config.mk
 	python3 tests/checks/check_floorplan_test.py $(CI_RESULTS)/3_place.odb
+	openroad -no_splash -python -exit tests/checks/check_slvt_test.py $(CI_RESULTS)/3_place.odb
+	python3 tests/checks/scan_shift_test.py $(CI_RESULTS)/3_place.odb
 	signoff run signoff/imdc.toml --early $(CI_RESULTS)/3_place.odb --out $(CI_OUT)/early
 
 # ---- Hand-off views --------------------------------------------------------
@@ -93,3 +110,16 @@ views: final
 
 clean:
 	rm -rf $(WORK_HOME) $(VIEWS)
+
+# ---- Scan and reset checks -------------------------------------------------
+
+DATABASE ?= $(RESULTS)/6_final.odb
+CHECKS   := $(CURDIR)/build/checks
+
+.PHONY: scan-shift four-state
+
+scan-shift:
+	python3 tools/scan_shift.py --database $(DATABASE) --out $(CHECKS)/scan_shift
+
+four-state:
+	bash tools/four_state.sh --out $(CHECKS)/four_state

@@ -55,9 +55,10 @@ export SYNTH_ARGS      = -noabc
 
 # ---- Floorplan -------------------------------------------------------------
 
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 2
+# Outline frozen with the RTL. The floorplan script sized it from the first
+# synthesis of the frozen RTL at 53% utilization (runs/05).
+export DIE_AREA  = 0 0 187.424 116.64
+export CORE_AREA = 2.16 2.16 185.22 114.48
 export MACRO_PLACE_HALO  = 2 2
 
 export FOOTPRINT_TCL      = $(call hook,floorplan.tcl)
