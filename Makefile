@@ -74,10 +74,10 @@ CI_OUT     := build/signoff
 
 test: test-function test-place
 
-# Model self-checks, then the testbench and its mutants on the RTL
+# Model self-checks, then the testbench, its coverage and mutants on the RTL
 test-function:
 	python3 -m pytest -q model
-	signoff run signoff/imdc.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/imdc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) four-state
 	bash tests/checks/four_state_test.sh
 

@@ -6,6 +6,9 @@
 include = "signoff/imdc.limits.toml"
 design  = "design.json"
 
+# About 55,000 cells flat: every tool gets twice its default time.
+patience = 2
+
 related_clocks = [["clk", "axil_clk"]]
 
 [vars]
