@@ -18,6 +18,9 @@ measured before global and detailed routing.
    03A  placement, 1 unit           -38.1        -1969      n/a         n/a      n/a       47083  6924      03
    03B  placement, 1 unit           -53.0        -7175      n/a         n/a      n/a       47085  6931      03
    04   clock tree and repair       -22.2        -143       +8.9        n/a      n/a       56407  7778      04
+   05   placement, frozen RTL       +21.9        0          n/a         n/a      n/a       46718  6935      05
+   05   clock tree and repair       +0.1         0          +5.7        n/a      n/a       55380  7736      05
+   06   global route and repair     +0.6         0          +10.0       0        n/a       n/a    n/a       06
    ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

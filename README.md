@@ -13,10 +13,11 @@ level `imdc`, with six SRAM macros.
 
 ![Placed imdc, flops coloured by unit](runs/place.png)
 
-The picture shows placement B of run 03: reference banks at the north
+The picture shows the placement of run 05: reference banks at the north
 edge, observation banks at the south edge, the averaging banks in the east
 half. Flops are coloured by unit (blue transform, orange rotator, yellow
-spectral, red term accumulate, green Newton, purple register file).
+spectral, red term accumulate, green Newton, purple register file), other
+cells are grey.
 
 ## Targets and results
 
@@ -24,14 +25,15 @@ Each figure names the run that produced it (records in runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup WNS >= 0 | -53.0 ps placed, -22.2 ps after the tree | 03, 04 |
-| Hold, SS and FF | >= 0 | +8.9 ps after the tree | 04 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup WNS >= 0 | +21.9 ps placed, +0.1 ps after the trees, +0.6 ps after global routing | 05, 06 |
+| Hold, SS and FF | >= 0 | +5.7 ps after the trees | 05 |
 | Block pair, one butterfly unit | about 5,700 cycles | 5,512 cycles | testbench workload |
 | Block pair, two butterfly units (locked goal) | at most 3,400 cycles | not built (BUTTERFLIES = 1) | 01 |
-| Standard cells as placed | about 52,000 | 47,085 placed, 56,407 after the tree | 03, 04 |
-| Outline | 1.6:1 at 53% | 187.040 x 116.640 um, 52.96% | 03 |
-| SLVT share | at most 28% of cells | 5.4% | 04 |
-| Static IR drop | within 2% per rail | 0.60% VDD, 0.68% VSS (estimate on the placed grid) | 03 |
+| Standard cells as placed | about 52,000 | 46,718 placed, 55,380 after the trees | 05 |
+| Outline | 1.6:1 at 53% | 187.424 x 116.640 um (core 1.630:1), 53.00% | 05 |
+| SLVT share | at most 28% of cells | 7.3% | 05 |
+| Global routing overflow | none | none (M7 at 0.23% of its free tracks) | 06 |
+| Static IR drop | within 2% per rail | 0.60% VDD, 0.68% VSS (estimate on a placed grid) | 03 |
 | Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 28 of 30 and 19 of 20 | signoff function run |
 
 The IR figure is an estimate from OpenROAD's own analysis with an assumed
@@ -42,10 +44,14 @@ database replace it.
 
 The RTL is complete at full size and passes every testbench run under
 `signoff run signoff/imdc.toml --only lock,design,bench,coverage,mutants`.
-The placed database is on the designed floorplan with scan stitched. The
-block is **not signed off**: setup misses in the term accumulate loop, and
-no complete sign-off run has been made yet. Open items stand in
-signoff/pending.
+The block is **not signed off**: no complete sign-off run has passed.
+Open items stand in signoff/pending.
+
+**RTL freeze.** The RTL is frozen at commit e523b67 (the term accumulate
+loop with an operand register). The outline that 53% starting utilization
+gave for it is a die of 187.424 x 116.640 um (21,861.1 um2) with a core of
+183.060 x 112.320 um, set in flow/config.mk. After the freeze an RTL change
+needs a reason from a report, a review or a failing test.
 
 `BUTTERFLIES` is 1. The trial synthesis gave 53,637 cells with two units
 against a synthesis budget of about 47,000, so the specification's
