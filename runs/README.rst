@@ -21,6 +21,7 @@ measured before global and detailed routing.
    05   placement, frozen RTL       +21.9        0          n/a         n/a      n/a       46718  6935      05
    05   clock tree and repair       +0.1         0          +5.7        n/a      n/a       55380  7736      05
    06   global route and repair     +0.6         0          +10.0       0        n/a       n/a    n/a       06
+   06   routed, sign-off run        +1.6         0          -2.8        0        0         57117  7865      06
    ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

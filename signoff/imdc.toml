@@ -95,11 +95,6 @@ from   = ["axil_rst_n"]
 modes  = ["func"]
 reason = "asynchronous AXI4-Lite reset pin, synchronized by two flops on axil_clk"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axil_rst_n"]
-modes  = ["shift"]
-reason = "while the chains shift, the tester holds both reset pins and the synchronizer flops are links of a chain"
 
 # ---- Coverage --------------------------------------------------------------
 
@@ -117,3 +112,17 @@ reason = "reset and every arm load one of the nine encoded states, so the other 
 module = "imdc_newton"
 text   = ["default: begin"]
 reason = "reset and every arm load one of the five encoded states, so the other three codes of the 3-bit state register never occur"
+
+# ---- Structure -------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access completes with OKAY, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
+          "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word aligned, so address bits 1:0 are ignored, and no register has a field above bit 24"

@@ -13,7 +13,7 @@ level `imdc`, with six SRAM macros.
 
 ![Placed imdc, flops coloured by unit](runs/place.png)
 
-The picture shows the placement of run 05: reference banks at the north
+The first picture shows the placement of run 05: reference banks at the north
 edge, observation banks at the south edge, the averaging banks in the east
 half. Flops are coloured by unit (blue transform, orange rotator, yellow
 spectral, red term accumulate, green Newton, purple register file), other
@@ -21,31 +21,37 @@ cells are grey.
 
 ## Targets and results
 
-Each figure names the run that produced it (records in runs/).
+Each figure names the run that produced it (records in runs/). Run 06 is
+the first whole sign-off run on the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup WNS >= 0 | +21.9 ps placed, +0.1 ps after the trees, +0.6 ps after global routing | 05, 06 |
-| Hold, SS and FF | >= 0 | +5.7 ps after the trees | 05 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +1.6 ps routed (+21.9 ps placed) | 06 (05) |
+| Hold, SS and FF | >= 0 | -2.8 ps at FF on 8 of 14,434 endpoints | 06 |
+| Clock slew at registers (TT) | at most 60 ps | 147 ps on 186 of 6,869 pins | 06 |
 | Block pair, one butterfly unit | about 5,700 cycles | 5,512 cycles | testbench workload |
 | Block pair, two butterfly units (locked goal) | at most 3,400 cycles | not built (BUTTERFLIES = 1) | 01 |
-| Standard cells as placed | about 52,000 | 46,718 placed, 55,380 after the trees | 05 |
-| Outline | 1.6:1 at 53% | 187.424 x 116.640 um (core 1.630:1), 53.00% | 05 |
-| SLVT share | at most 28% of cells | 7.3% | 05 |
-| Global routing overflow | none | none (M7 at 0.23% of its free tracks) | 06 |
-| Static IR drop | within 2% per rail | 0.60% VDD, 0.68% VSS (estimate on a placed grid) | 03 |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 28 of 30 and 19 of 20 | signoff function run |
+| Standard cells as placed | about 52,000 | 57,117 routed (46,718 before the trees) | 06 (05) |
+| Outline | 1.6:1 at 53% | 187.424 x 116.640 um, core 1.630:1, 53.06% at the floorplan | 05 |
+| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 06 |
+| SLVT share | at most 28% of cells | 7.1% | 06 |
+| Routing | no overflow, no DRC | 0 overflow, 0 router and 0 DRC violations | 06 |
+| Static IR drop | within 2% per rail | 1.28% (estimate: typical SRAM views, specified macro powers) | 06 |
+| Power on the workload | | 67.6 mW (estimate, as above) | 06 |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 28 of 30 and 19 of 20 | 06 |
 
-The IR figure is an estimate from OpenROAD's own analysis with an assumed
-40 mW of cell power; signoff's power and drop checks on the routed
-database replace it.
+![Routed imdc](runs/routed.png)
 
 ## Status
 
-The RTL is complete at full size and passes every testbench run under
-`signoff run signoff/imdc.toml --only lock,design,bench,coverage,mutants`.
-The block is **not signed off**: no complete sign-off run has passed.
-Open items stand in signoff/pending.
+The block is **not signed off**. The whole sign-off run of run 06 ended in
+SIGNOFF FAIL. Of its failures, structure and crossings were configuration
+faults and pass now on the same database. Hold at FF (-2.8 ps), clock slew
+at TT and the missing buffers on six scan outputs remain, and the locked
+two-unit throughput goal is open. Each stands in signoff/pending with its
+figure and the next step. The RTL passes every testbench run, gate-level
+simulation, equivalence and the RTL comparison, and the layout passes
+placement, routing, grid, IR, DRC and LVS.
 
 **RTL freeze.** The RTL is frozen at commit e523b67 (the term accumulate
 loop with an operand register). The outline that 53% starting utilization
