@@ -78,7 +78,7 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | `make test` | The test command: model self-checks, testbench and mutants through signoff, the flow through global placement, the placed-design checks and `signoff run --early` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages under build/flow (8 threads by default, `NUM_CORES`) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
-| `make signoff` | The full flow to GDS and a whole sign-off run |
+| `make signoff` | The full flow to GDS, a whole sign-off run, then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
 | `make views` | Hand-off views: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC |
 | `python3 tests/gen_cases.py` | Regenerates the testbench cases from the reference model |
 
