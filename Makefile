@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 FLOW_HOME    ?= /opt/orfs/flow
-NUM_CORES    ?= 8
+NUM_CORES    ?= 12
 FLOW_VARIANT ?= base
 
 WORK_HOME := $(CURDIR)/build/flow
@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan place cts route final report signoff checks views test test-function test-place clean
+.PHONY: synth floorplan place cts route eco final report signoff checks views test test-function test-place clean
 
 # ---- Flow stages -----------------------------------------------------------
 
@@ -41,7 +41,18 @@ cts:
 route:
 	$(ORFS) route
 
-final:
+# Hold ECO on the routed database (flow/scripts/eco_hold.tcl). Its result
+# replaces 5_route.odb, from which the final stage starts.
+eco: route
+	$(MAKE) $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold.tcl constraints/imdc_flow.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	cp $@ $(RESULTS)/5_route.odb
+
+final: eco
 	$(ORFS) finish
 
 # Figures of one stage, e.g. make report STAGE=3_place
@@ -51,10 +62,11 @@ report:
 # ---- Sign-off --------------------------------------------------------------
 
 # The sign-off command, then the project's own checks; the verdict of both
-# decides the exit status.
+# decides the exit status. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
 signoff: final
 	status=0; \
-	signoff run signoff/imdc.toml -D variant=$(FLOW_VARIANT) || status=1; \
+	signoff run signoff/imdc.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -193,8 +193,23 @@ foreach chain $chains {
     $buffer_input disconnect
     $buffer_input connect $previous
   } else {
+    # No port buffer: one goes between the last flop and the port, at the
+    # pin, so that the port is driven by a buffer, as the electrical rules
+    # ask of every output. It is not made dont_touch, since repair_design
+    # must still be free to buffer the flop's other loads in front of it.
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
     $scan_out disconnect
-    $scan_out connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $scan_out connect $port_net
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set core    [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   set tie [driver_of $tie_net]
   if {$tie ne "" && ![string match TIE* [[[$tie getInst] getMaster] getName]]} {
