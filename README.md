@@ -76,9 +76,9 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model self-checks, testbench and mutants through signoff, the flow through global placement, the placed-design checks and `signoff run --early` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages under build/flow (8 threads by default, `NUM_CORES`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its hold and setup slack per corner; its repair runs only with `ECO_REPAIR=1` (see runs/07) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
-| `make signoff` | The full flow to GDS, a whole sign-off run, then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
+| `make signoff` | The full flow to GDS (with `eco`), a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
 | `make views` | Hand-off views: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC |
 | `python3 tests/gen_cases.py` | Regenerates the testbench cases from the reference model |
 
