@@ -107,14 +107,15 @@ test-place:
 # ---- Hand-off views --------------------------------------------------------
 
 # Each timing view is written in a session of its own corner, because with
-# both corners loaded the fast view takes the slow clock-to-output.
+# both corners loaded the fast view takes the slow clock-to-output
+# (flow/scripts/write_views.tcl, constraints/imdc_views.sdc).
 views: final
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(RESULTS)/imdc_$$corner.lib $(VIEWS)/; \
+	  $(ORFS) CORNERS=$$corner VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/imdc_views.sdc \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(RESULTS)/imdc.lef     $(VIEWS)/imdc.lef
+	test -f $(VIEWS)/imdc_SS.lib && test -f $(VIEWS)/imdc_FF.lib && test -f $(VIEWS)/imdc.lef
 	cp $(RESULTS)/6_final.gds  $(VIEWS)/imdc.gds
 	cp $(RESULTS)/6_final.v    $(VIEWS)/imdc.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/imdc.spef

@@ -24,6 +24,7 @@ measured before global and detailed routing.
    06   routed, sign-off run        +1.6         0          -2.8        0        0         57117  7865      06
    07a  clock tree, gates moved     +0.2         see record -45.4       n/a      n/a       n/a    n/a       07
    07f  clock tree, all fixes       +4.9         0          +1.6        n/a      n/a       n/a    n/a       07
+   08   clean checkout, routed      +15.2        0          +0.6        0        0 (rte)   n/a    n/a       08
    ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

@@ -22,13 +22,15 @@ cells are grey.
 ## Targets and results
 
 Each figure names the run that produced it (records in runs/). Run 06 is
-the first whole sign-off run on the routed database.
+the first whole sign-off run on the routed database. Runs 07 and 08 changed
+the clock tree and the scan outputs and routed the block again from a clean
+checkout, but no sign-off run has judged that database yet (runs/08).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +1.6 ps routed (+21.9 ps placed) | 06 (05) |
-| Hold, SS and FF | >= 0 | -2.8 ps at FF on 8 of 14,434 endpoints | 06 |
-| Clock slew at registers (TT) | at most 60 ps | 147 ps on 186 of 6,869 pins | 06 |
+| Hold, SS and FF | >= 0 | -2.8 ps at FF on 8 of 14,434 endpoints (06); +0.6 ps in the flow's extraction after routing (08), not yet judged by sign-off | 06 (08) |
+| Clock slew at registers (TT) | at most 60 ps | 147 ps on 186 of 6,869 pins (06); flow estimate at SS after the fixes 44.9 ps, none over 60 (07, 08), not yet judged at TT | 06 (07, 08) |
 | Block pair, one butterfly unit | about 5,700 cycles | 5,512 cycles | testbench workload |
 | Block pair, two butterfly units (locked goal) | at most 3,400 cycles | not built (BUTTERFLIES = 1) | 01 |
 | Standard cells as placed | about 52,000 | 57,117 routed (46,718 before the trees) | 06 (05) |
@@ -44,11 +46,16 @@ the first whole sign-off run on the routed database.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run of run 06 ended in
+The block is **not signed off**. `make signoff` has not yet run to its
+verdict from a clean checkout: run 08 routed the block from one (0 overflow,
+0 routing violations, setup +15.2 ps and hold +0.6 ps in the flow's
+extraction) and stopped with the session before the final report and the
+sign-off command. The whole sign-off run of run 06 ended in
 SIGNOFF FAIL. Of its failures, structure and crossings were configuration
 faults and pass now on the same database. Hold at FF (-2.8 ps), clock slew
-at TT and the missing buffers on six scan outputs remain, and the locked
-two-unit throughput goal is open. Each stands in signoff/pending with its
+at TT and the missing buffers on six scan outputs were failures of run 06;
+runs 07 and 08 carry fixes for all three that no sign-off run has judged
+yet. The locked two-unit throughput goal is open. Each stands in signoff/pending with its
 figure and the next step. The RTL passes every testbench run, gate-level
 simulation, equivalence and the RTL comparison, and the layout passes
 placement, routing, grid, IR, DRC and LVS.
@@ -79,7 +86,7 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its hold and setup slack per corner; its repair runs only with `ECO_REPAIR=1` (see runs/07) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
 | `make signoff` | The full flow to GDS (with `eco`), a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
-| `make views` | Hand-off views: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC |
+| `make views` | Hand-off views: GDS, LEF (exact obstructions, so the reserved M7 tracks stay open), Liberty SS and FF each written in a session of its own corner, netlist, SPEF, SDC. Written once for the slow corner on the database of run 06 as a trial; not yet built for a release |
 | `python3 tests/gen_cases.py` | Regenerates the testbench cases from the reference model |
 
 `build/` is where every result goes; make it a link to a scratch folder if
