@@ -3,9 +3,9 @@ Run 08: make signoff from a clean checkout (not finished)
 
 ``make signoff SIGNOFF_ARGS=--record`` was started from a fresh clone of
 commit b49ab6a, with ``build/`` linked to an empty folder, at 12 threads
-(variant ``base``). The session that ran it ended before the final report,
-the GDS and the sign-off command were reached, so this run has **no
-sign-off verdict**. What it reached, from its own logs:
+(variant ``base``). The flow ran to GDS and the sign-off command started,
+but the session ended before the sign-off command finished, so this run
+has **no sign-off verdict**. What it reached, from its own logs:
 
 .. table:: Stages reached by run 08.
 
@@ -25,14 +25,37 @@ sign-off verdict**. What it reached, from its own logs:
    make eco                 extracted with the platform's rules, each corner
                             read: hold +0.6 ps, setup +15.2 ps, no violation;
                             database passed on unchanged
-   Final report, GDS        started, not finished when the session ended
-   signoff run, make checks not reached
+   Final report, GDS        done
+   signoff run              partial, see below; make checks not reached
    =======================  ===================================================
 
 Setup and hold here are the flow's figures (both corners in one session,
 the flow SDC with scan enable free), not sign-off's. The hold margin after
 routing (+0.6 ps) is smaller than the 4 to 6 ps that flat timing at the top
 can take, so hold stays a risk for integration.
+
+Sign-off groups that had ended when the session stopped (the tool's own
+summary lines)::
+
+   PASS  lock, placement, size, structure, grid, crossings, macros, equiv,
+         design, bench, coverage, parasitics, corners, exceptions,
+         constrained, sdc, power
+   FAIL  electrical  slew/func/SS: 14 pins over; worst _56663_/B1 0.341 ns (at most 0.32)
+                     (the same pins in shift; 9 at TT, 13 at FF)
+                     pending/port_buffers: nothing fails under the pending row
+   FAIL  slack       pending/hold/func/FF and pending/hold/shift/FF: nothing
+                     fails under the pending rows
+   FAIL  clocks      pending/slew/func/TT and pending/slew/shift/TT: nothing
+                     fails under the pending rows
+   FAIL  lvs         gds/wires: 9 wires, vias or pins of the database are
+                     missing from the GDS (on M2 at 108.876 6.975 um, ...)
+
+So the three fixes of runs/07 hold in sign-off: hold at FF, clock slew at
+TT and the scan output buffers pass, and their pending rows are removed.
+Two new misses stand in signoff/pending: data pin slew on 14 pins (up to
+0.341 ns against 0.32) and nine M2 shapes missing from the GDS. Their causes
+have not been read yet. Not reached before the session ended: gatesim,
+mutants, rtl, routing, ir, drc, levels, goals, faults and record.
 
 The run must be repeated in full: the whole run of make signoff from a clean
 checkout stays open until a run reaches its verdict.
