@@ -24,13 +24,14 @@ cells are grey.
 Each figure names the run that produced it (records in runs/). Run 06 is
 the first whole sign-off run on the routed database. Runs 07 and 08 changed
 the clock tree and the scan outputs and routed the block again from a clean
-checkout, but no sign-off run has judged that database yet (runs/08).
+checkout. The sign-off command on that database had not finished when the
+session ended; the groups it finished are in runs/08.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +1.6 ps routed (+21.9 ps placed) | 06 (05) |
-| Hold, SS and FF | >= 0 | -2.8 ps at FF on 8 of 14,434 endpoints (06); +0.6 ps in the flow's extraction after routing (08), not yet judged by sign-off | 06 (08) |
-| Clock slew at registers (TT) | at most 60 ps | 147 ps on 186 of 6,869 pins (06); flow estimate at SS after the fixes 44.9 ps, none over 60 (07, 08), not yet judged at TT | 06 (07, 08) |
+| Hold, SS and FF | >= 0 | passed in the sign-off slack group of run 08 (the flow's extraction read +0.6 ps); -2.8 ps at FF in run 06 | 08 (06) |
+| Clock slew at registers (TT) | at most 60 ps | passed in the sign-off clocks group of run 08 (flow estimate at SS 44.9 ps); 147 ps in run 06 | 08 (06, 07) |
 | Block pair, one butterfly unit | about 5,700 cycles | 5,512 cycles | testbench workload |
 | Block pair, two butterfly units (locked goal) | at most 3,400 cycles | not built (BUTTERFLIES = 1) | 01 |
 | Standard cells as placed | about 52,000 | 57,117 routed (46,718 before the trees) | 06 (05) |
@@ -47,15 +48,15 @@ checkout, but no sign-off run has judged that database yet (runs/08).
 ## Status
 
 The block is **not signed off**. `make signoff` has not yet run to its
-verdict from a clean checkout: run 08 routed the block from one (0 overflow,
-0 routing violations, setup +15.2 ps and hold +0.6 ps in the flow's
-extraction) and stopped with the session before the final report and the
-sign-off command. The whole sign-off run of run 06 ended in
+verdict from a clean checkout. Run 08 built the block from one to GDS
+(0 overflow, 0 routing violations). Its sign-off command passed hold, clock
+slew and the port buffers, failed data pin slew on 14 pins (0.341 ns
+against 0.32) and nine M2 shapes missing from the GDS, and had not finished
+when the session ended. The whole sign-off run of run 06 ended in
 SIGNOFF FAIL. Of its failures, structure and crossings were configuration
 faults and pass now on the same database. Hold at FF (-2.8 ps), clock slew
 at TT and the missing buffers on six scan outputs were failures of run 06;
-runs 07 and 08 carry fixes for all three that no sign-off run has judged
-yet. The locked two-unit throughput goal is open. Each stands in signoff/pending with its
+all three pass in run 08. The locked two-unit throughput goal is open. Each stands in signoff/pending with its
 figure and the next step. The RTL passes every testbench run, gate-level
 simulation, equivalence and the RTL comparison, and the layout passes
 placement, routing, grid, IR, DRC and LVS.
