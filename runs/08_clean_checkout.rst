@@ -50,12 +50,25 @@ summary lines)::
    FAIL  lvs         gds/wires: 9 wires, vias or pins of the database are
                      missing from the GDS (on M2 at 108.876 6.975 um, ...)
 
+   FAIL  routing     rules/Min_Area/M2: 16128; rules/Corner_Spacing/M3: 3997;
+                     Corner_Spacing and Min_Area on M2 to M6 besides
+   FAIL  drc         gds/wires as in lvs; M2.S.6: 139, M3.S.6: 1034,
+                     V1.M2.EN.2: 13749, M2.S.2: 1, V1.S.3: 8 in the sampled windows
+   PASS  gatesim
+
+Detailed routing had ended with 0 violations, and run 06, routed without
+the ECO stage, passed routing and DRC. The ECO stage wrote the database
+from its own session after extraction, and that database is 30 MB larger
+than the routed one (131.9 MB against 101.6 MB). This is the suspected
+cause of the routing, DRC and GDS misses; it is not yet shown. The stage
+now copies the routed database when it makes no change.
+
 So the three fixes of runs/07 hold in sign-off: hold at FF, clock slew at
 TT and the scan output buffers pass, and their pending rows are removed.
 Two new misses stand in signoff/pending: data pin slew on 14 pins (up to
 0.341 ns against 0.32) and nine M2 shapes missing from the GDS. Their causes
-have not been read yet. Not reached before the session ended: gatesim,
-mutants, rtl, routing, ir, drc, levels, goals, faults and record.
+have not been read yet. Not reached before the session ended: mutants, rtl, ir,
+levels, goals, faults and record.
 
 The run must be repeated in full: the whole run of make signoff from a clean
 checkout stays open until a run reaches its verdict.

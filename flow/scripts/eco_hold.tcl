@@ -65,8 +65,13 @@ if {!$repair || ($hold_violations == 0 && $setup_violations == 0)} {
   } else {
     puts "eco_hold: no hold or setup violation after extraction; the routed database passes unchanged"
   }
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  # The routed database is copied, not written from this session: written
+  # after extraction, it grew by 30 MB, and the final database then failed
+  # the router's rules and lost nine M2 shapes in the GDS, which run 06,
+  # routed without this stage, did not (runs/08; the link is suspected,
+  # not yet shown).
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   exit
 }
 
