@@ -51,8 +51,11 @@ The block is **not signed off**. `make signoff` has not yet run to its
 verdict from a clean checkout. Run 08 built the block from one to GDS
 (0 overflow, 0 routing violations). Its sign-off command passed hold, clock
 slew and the port buffers, failed data pin slew on 14 pins (0.341 ns
-against 0.32) and nine M2 shapes missing from the GDS, and had not finished
-when the session ended. The whole sign-off run of run 06 ended in
+against 0.32), the router's rules and DRC (thousands of Min_Area and corner
+spacing markers, although detailed routing had ended clean) and nine M2
+shapes missing from the GDS, and had not finished when the session ended.
+The suspected cause of the layout misses is the ECO stage, which wrote the
+database after extraction; it now copies the file (runs/08). The whole sign-off run of run 06 ended in
 SIGNOFF FAIL. Of its failures, structure and crossings were configuration
 faults and pass now on the same database. Hold at FF (-2.8 ps), clock slew
 at TT and the missing buffers on six scan outputs were failures of run 06;
