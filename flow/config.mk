@@ -89,6 +89,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # after the tree into its buffer limit (RSZ-0060 at 10,379 buffers, runs/07).
 export HOLD_SLACK_MARGIN = 10
 
+# Slew and load repair aim 20% under the limits. Routed wires read slower
+# than the estimates that repair works from: run 08 read data pin slew up
+# to 0.341 ns at SS against the 0.32 ns limit.
+export SLEW_MARGIN = 20
+
 # ---- Reports ---------------------------------------------------------------
 
 export SKIP_REPORT_METRICS = 1

@@ -289,6 +289,11 @@ for {set step 0} {$step < 12} {incr step} {
 
 # ---- Repair ----------------------------------------------------------------
 
+# The clock gates moved to their sinks before the tree, which lengthens the
+# nets to their enable pins; run 08's sign-off read data pin slew over the
+# limit at all three corners. Slew and load are repaired again here, with
+# the flow's slew margin, before timing.
+repair_design_helper
 repair_timing_helper
 
 detailed_placement
