@@ -25,6 +25,7 @@ measured before global and detailed routing.
    07a  clock tree, gates moved     +0.2         see record -45.4       n/a      n/a       n/a    n/a       07
    07f  clock tree, all fixes       +4.9         0          +1.6        n/a      n/a       n/a    n/a       07
    08   clean checkout, routed      +15.2        0          +0.6        0        0 (rte)   n/a    n/a       08
+   09   make signoff, clean         +0.4         0          -4.8        0        0         56862  7844      09
    ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

@@ -22,47 +22,51 @@ cells are grey.
 ## Targets and results
 
 Each figure names the run that produced it (records in runs/). Run 06 is
-the first whole sign-off run on the routed database. Runs 07 and 08 changed
-the clock tree and the scan outputs and routed the block again from a clean
-checkout. The sign-off command on that database had not finished when the
-session ended; the groups it finished are in runs/08.
+the first whole sign-off run on the routed database. Run 09 is the first
+`make signoff` from a clean checkout that ran to its verdict: the flow from
+the RTL to GDS, the sign-off command in both modes at SS, TT and FF, and
+the project's own checks, in 80 minutes at 12 threads.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +1.6 ps routed (+21.9 ps placed) | 06 (05) |
-| Hold, SS and FF | >= 0 | passed in the sign-off slack group of run 08 (the flow's extraction read +0.6 ps); -2.8 ps at FF in run 06 | 08 (06) |
-| Clock slew at registers (TT) | at most 60 ps | passed in the sign-off clocks group of run 08 (flow estimate at SS 44.9 ps); 147 ps in run 06 | 08 (06, 07) |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +0.4 ps routed, sign-off (+1.6 ps in run 06, +21.9 ps placed in run 05) | 09 (06, 05) |
+| Hold, SS and FF | >= 0 | -4.8 ps at FF on 22 SRAM data inputs; SS +8.3 ps, TT +5.5 ps | 09 |
+| Data pin slew | at most 0.32 ns | 0.341 ns at SS on 30 pins of one net | 09 |
+| Clock slew at registers (TT) | at most 60 ps | 88.7 ps on 7 of 6,869 pins (passed in run 08; 147 ps in run 06) | 09 (08, 06) |
 | Block pair, one butterfly unit | about 5,700 cycles | 5,512 cycles | testbench workload |
 | Block pair, two butterfly units (locked goal) | at most 3,400 cycles | not built (BUTTERFLIES = 1) | 01 |
-| Standard cells as placed | about 52,000 | 57,117 routed (46,718 before the trees) | 06 (05) |
+| Standard cells as placed | about 52,000 | 56,862 routed (44,129 without buffers and ties) | 09 |
 | Outline | 1.6:1 at 53% | 187.424 x 116.640 um, core 1.630:1, 53.06% at the floorplan | 05 |
-| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 06 |
-| SLVT share | at most 28% of cells | 7.1% | 06 |
-| Routing | no overflow, no DRC | 0 overflow, 0 router and 0 DRC violations | 06 |
-| Static IR drop | within 2% per rail | 1.28% (estimate: typical SRAM views, specified macro powers) | 06 |
-| Power on the workload | | 67.6 mW (estimate, as above) | 06 |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 28 of 30 and 19 of 20 | 06 |
+| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 09 |
+| SLVT share | at most 28% of cells | 7.1% | 09 |
+| Routing | no overflow, no DRC | 0 overflow, 0 router rule violations, 0 judged DRC markers, 0 opens and shorts | 09 |
+| Static IR drop | within 2% per rail | 1.25% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 09 |
+| Power on the workload | | 67.4 mW (estimate, as above) | 09 |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, mutants passed (3 survivors, reasons in tb/plan.rst) | 09 |
 
 ![Routed imdc](runs/routed.png)
 
 ## Status
 
-The block is **not signed off**. `make signoff` has not yet run to its
-verdict from a clean checkout. Run 08 built the block from one to GDS
-(0 overflow, 0 routing violations). Its sign-off command passed hold, clock
-slew and the port buffers, failed data pin slew on 14 pins (0.341 ns
-against 0.32), the router's rules and DRC (thousands of Min_Area and corner
-spacing markers, although detailed routing had ended clean) and nine M2
-shapes missing from the GDS, and had not finished when the session ended.
-The suspected cause of the layout misses is the ECO stage, which wrote the
-database after extraction; it now copies the file (runs/08). The whole sign-off run of run 06 ended in
-SIGNOFF FAIL. Of its failures, structure and crossings were configuration
-faults and pass now on the same database. Hold at FF (-2.8 ps), clock slew
-at TT and the missing buffers on six scan outputs were failures of run 06;
-all three pass in run 08. The locked two-unit throughput goal is open. Each stands in signoff/pending with its
-figure and the next step. The RTL passes every testbench run, gate-level
-simulation, equivalence and the RTL comparison, and the layout passes
-placement, routing, grid, IR, DRC and LVS.
+The block is **not signed off**. Run 09 ran `make signoff` from a clean
+checkout to its verdict, SIGNOFF FAIL with 21 checks passed and every
+project check passed (runs/09). Its misses, each in signoff/pending with
+its figure and cause:
+
+- hold at FF, -4.8 ps on 22 data inputs of one SRAM, whose clock buffer's
+  routed wire made its clock later than the global-route estimate;
+- clock pin slew at TT, 88.7 ps against 60 on 7 registers of the term
+  accumulate leaves, whose clock pins spread up to 46 um;
+- data pin slew, 0.341 ns against 0.32 at SS on 30 pins of one net with 64
+  loads 30 um from their driver;
+- the locked two-unit throughput goal (open, see below).
+
+Routing, DRC and LVS failed only on their pending rows from run 08: the
+misses under them are gone, which shows that their cause was the ECO stage
+writing the database after extraction. Those rows are removed. The RTL
+passes every testbench run, gate-level simulation, equivalence and the RTL
+comparison, and the layout passes placement, routing, grid, IR, DRC and
+LVS.
 
 **RTL freeze.** The RTL is frozen at commit e523b67 (the term accumulate
 loop with an operand register). The outline that 53% starting utilization
