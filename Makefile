@@ -41,13 +41,22 @@ cts:
 route:
 	$(ORFS) route
 
-# Hold ECO on the routed database (flow/scripts/eco_hold.tcl). Its result
+# Slew and hold ECO on the routed database: extraction and figures in one
+# session, the repair from a freshly loaded database in a second, and the
+# figures of its result in a third (flow/scripts/eco_*.tcl). Its result
 # replaces 5_route.odb, from which the final stage starts.
+ECO_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_figures.tcl
+
 eco: route
 	$(MAKE) $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold.tcl constraints/imdc_flow.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) constraints/imdc_flow.sdc
+	$(ORFS) ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) ECO_DB=5_4_eco.odb ECO_SPEF=5_4_eco_after FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	test -f $@
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	cp $@ $(RESULTS)/5_route.odb

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 PROJECT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-FLOW_SCRIPTS    := $(PROJECT_DIR)/flow/scripts
+export FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
 export CONSTRAINTS_DIR := $(PROJECT_DIR)/constraints
 
 # A hook whose script is not in the tree yet leaves the stock step in place.

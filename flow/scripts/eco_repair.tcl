@@ -1,23 +1,22 @@
 # ----------------------------------------------------------------------------
-# eco_hold.tcl
-# Hold repair on the routed database, with extracted parasitics
+# eco_repair.tcl
+# Slew and hold repair on the routed database, with extracted parasitics
 # ----------------------------------------------------------------------------
-# usage: make eco   (runs inside the ORFS environment, after make route)
+# usage: make eco   (runs inside the ORFS environment, after eco_extract.tcl
+#                    has written 5_4_eco_before.spef)
 #
-# The flow repairs hold against global-route parasitics. After detailed
-# routing a few fast-corner paths lose some picoseconds (runs/06: -2.8 ps on
-# 8 endpoints). This stage extracts the routed database with the platform's
-# rules, reads the result for each corner, repairs hold, places the new
-# buffers with every other cell held in place, and routes only the nets whose
-# pins were added or moved. It writes 5_4_eco.odb, which the Makefile copies
-# to 5_route.odb for the final stage. A database with no violation after
-# extraction is written back unchanged.
+# The flow repairs slew and hold against global-route parasitics. After
+# detailed routing a few fast-corner hold paths and a few long nets lose
+# what that estimate promised (runs/09: hold -4.8 ps on 22 SRAM data
+# inputs at FF; 30 data pins over the 0.32 ns slew limit on one net). This
+# session reads the extracted parasitics for each corner, repairs slew and
+# then hold, places the new and resized cells with every other cell held
+# in place, and routes again only the nets whose pins were added or moved.
+# It writes 5_4_eco.odb; a database with nothing to repair is copied
+# unchanged. The database is loaded fresh, never extracted in this session
+# (runs/08).
 #
-# The repair runs only with ECO_REPAIR=1. Known weakness: it was run once,
-# on the routed database of runs/06 (63 hold buffers). Its detailed route
-# rerouted the whole block rather than the touched nets, and was stopped
-# after its first pass with over a million violations open (runs/07). By
-# default the stage reports the extracted slack and passes the database on.
+# ECO_REPAIR=0 turns the repair off, so that the stage only reports.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -26,53 +25,32 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PRE_FINAL_REPORT_TCL)
+source $::env(FLOW_SCRIPTS)/eco_figures.tcl
 
-set block [ord::get_db_block]
+set spef [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+set block  [ord::get_db_block]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 
-# ---- Extraction ------------------------------------------------------------
+eco_figures before
 
-proc extract_and_read {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) $name.spef]
-  write_spef $spef
-  # Read for each corner: read once, the fast corner's hold was found off.
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc hold_figures {label} {
-  puts "eco_hold: $label"
-  report_worst_slack -min -digits 1
-  report_worst_slack -max -digits 1
-  puts "eco_hold: $label hold violations [sta::endpoint_violation_count min], setup violations [sta::endpoint_violation_count max]"
-  report_checks -path_delay min -corner fast -group_path_count 10 -format end
-  report_checks -path_delay min -corner slow -group_path_count 3 -format end
-}
-
-extract_and_read 5_4_eco_before
-hold_figures before
-
-# A database without a violation passes through unchanged.
-set hold_violations  [sta::endpoint_violation_count min]
-set setup_violations [sta::endpoint_violation_count max]
-set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
-if {!$repair || ($hold_violations == 0 && $setup_violations == 0)} {
-  if {$hold_violations > 0 || $setup_violations > 0} {
-    puts "eco_hold: $hold_violations hold and $setup_violations setup violations left unrepaired (ECO_REPAIR is not 1); the routed database passes unchanged"
-  } else {
-    puts "eco_hold: no hold or setup violation after extraction; the routed database passes unchanged"
-  }
-  # The routed database is copied, not written from this session: written
-  # after extraction, it grew by 30 MB, and the final database then failed
-  # the router's rules and lost nine M2 shapes in the GDS, which run 06,
-  # routed without this stage, did not (runs/08; the link is suspected,
-  # not yet shown).
+proc pass_through {reason} {
+  puts "eco: $reason; the routed database passes unchanged"
+  # Copied, not written from this session.
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   exit
+}
+
+if {$::eco_hold == 0 && $::eco_setup == 0 && $::eco_slew == 0} {
+  pass_through "no hold, setup or slew violation after extraction"
+}
+if {!$repair} {
+  pass_through "$::eco_hold hold, $::eco_setup setup and $::eco_slew slew violations left unrepaired (ECO_REPAIR is 0)"
 }
 
 # ---- Repair ----------------------------------------------------------------
@@ -85,6 +63,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# Slew and load first, with the flow's margin, then hold. Neither touches
+# the clock nets.
+repair_design_helper
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 
 # Only the new and resized cells may move.
@@ -102,12 +83,14 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement
 
 # Nets of every added, resized or moved cell lose their wires and are routed
 # again; the rest keep theirs.
 set touched [dict create]
 set added 0
 set changed 0
+set eco_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -119,6 +102,7 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
+  lappend eco_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -126,40 +110,124 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A first trial on the routed database of runs/09 stopped in detailed route
+# with DRT-1231 (no access point) on a scan enable pin of a register beside
+# a new buffer, whose net had kept its wires. The nets of every cell that
+# touches a new or moved cell, within 1 um across and in the rows above and
+# below, are routed again too.
+set dbu  [$block getDbUnitsPerMicron]
+set bin  [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins "$bx,$by" $inst
+    }
+  }
+}
+set neighbours [dict create]
+foreach inst $eco_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $dbu}]
+  set x1 [expr {[$box xMax] + $dbu}]
+  set y0 [expr {[$box yMin] - $dbu / 4}]
+  set y1 [expr {[$box yMax] + $dbu / 4}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco_hold: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+puts "eco: $added cells added, $changed resized or moved, [dict size $neighbours] cells beside them, [dict size $touched] nets to route again"
 global_route -end_incremental
 
+# The flow's own detailed route arguments (detail_route.tcl).
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Should a pin still find no access point (DRT-1231), the nets of the
+# pins that the log names lose their wires too, and the route runs again.
+set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {log_cmd detailed_route {*}$route_args} message]} {
+    break
+  }
+  set pins {}
+  if {[file exists $log_file]} {
+    set handle [open $log_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $handle
+  }
+  if {$attempt >= 5 || [llength $pins] == 0} {
+    error "eco: detailed route stopped ($message), attempt $attempt, pins named: [llength $pins]"
+  }
+  foreach pin [lsort -unique $pins] {
+    set slash [string last / $pin]
+    set name  [string range $pin 0 [expr {$slash - 1}]]
+    set inst  [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: wires of the nets of [$inst getName] removed after DRT-1231"
+  }
 }
-detailed_route {*}$route_args
 set violations [detailed_route_num_drvs]
-puts "eco_hold: detailed route left $violations violations"
-
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route {*}$route_args
+puts "eco: detailed route left $violations violations"
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+if {$violations > 0} {
+  error "eco: $violations routing violations after the ECO"
 }
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# ---- Result ----------------------------------------------------------------
-
-extract_and_read 5_4_eco_after
-hold_figures after
-
-if {$violations > 0} {
-  error "eco_hold: $violations routing violations after the ECO"
-}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-puts "eco_hold: wrote 5_4_eco.odb"
+puts "eco: wrote 5_4_eco.odb"

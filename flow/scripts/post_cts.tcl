@@ -92,6 +92,93 @@ foreach entry $sram_clock_pins {
   puts "post_cts: $inst_name/$pin_name on its own buffer from [$parent getName], leaf [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
+# ---- Wide leaves split in two ----------------------------------------------
+
+# Returns the load pins of a leaf net, driven by a buffer and loading only
+# clock pins of registers and macros, less the tree builder's dummy loads;
+# an empty list for any other net.
+proc leaf_sinks {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set load_master [[$iterm getInst] getMaster]
+    if {![$load_master isBlock] && ![string match *DFF* [$load_master getName]] && ![string match SDF* [$load_master getName]]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+# The tree builder clusters the registers of each term accumulate clock gate
+# in bands up to 46 um wide. After routing, the far clock pins of such a leaf
+# read up to 88.7 ps of slew at TT against the limit of 60 (runs/09), while
+# the estimate here, with the tree's M5 wire RC, read at most 49.9 ps at SS;
+# the router lays leaf nets mostly on M2 to M4. A leaf whose clock pins span
+# more than 45 um (width plus height) is split along its longer side: a copy
+# of its buffer, fed from the same net, takes the half of the pins beyond
+# the median and stands at their centroid. Both halves keep the leaf's level
+# and cell, so the insertion delay changes only by the lighter load.
+set split_span [expr {45 * [$block getDbUnitsPerMicron]}]
+set split 0
+foreach net [$block getNets] {
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 4} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $split_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order {}
+  foreach iterm $sinks x $xs y $ys {
+    lappend order [list [expr {$axis == 0 ? $x : $y}] $x $y $iterm]
+  }
+  set order [lsort -real -index 0 $order]
+  set far [lrange $order [expr {[llength $order] / 2}] end]
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  set copy [odb::dbInst_create $block $master "leafsplit_$split"]
+  set copy_net [odb::dbNet_create $block "leafsplit_net_$split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    lassign $entry key x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set copy_x [expr {int($sum_x / [llength $far]) - [$master getWidth] / 2}]
+  set copy_y [expr {int($sum_y / [llength $far]) - [$master getHeight] / 2}]
+  $copy setLocation $copy_x $copy_y
+  $copy setPlacementStatus PLACED
+  puts "post_cts: leaf [$net getName] split, [format %.1f [expr {($width + $height) / 1000.0}]] um span, [llength $far] of [llength $sinks] pins to leafsplit_$split"
+  incr split
+}
+puts "post_cts: $split wide leaves split"
+
 # ---- Leaf buffers among their registers ------------------------------------
 
 # The registers behind one term accumulate clock gate spread over 90 x 50 um,
@@ -152,6 +239,10 @@ foreach net [$block getNets] {
   }
 }
 puts "post_cts: $moved leaf buffers moved to the centroid of their clock pins"
+
+# Legal places for the moved and new clock buffers now, so that the balance
+# and the repair below see the clock arrivals that the layout will have.
+detailed_placement
 
 # ---- Port budgets against the tree -----------------------------------------
 
