@@ -10,8 +10,8 @@
 # what that estimate promised (runs/09: hold -4.8 ps on 22 SRAM data
 # inputs at FF; 30 data pins over the 0.32 ns slew limit on one net). This
 # session reads the extracted parasitics for each corner, repairs slew and
-# then hold, places the new and resized cells with every other cell held
-# in place, and routes again only the nets whose pins were added or moved.
+# then setup and hold, places the new and resized cells with every other
+# cell held in place, and routes the block again along its global route.
 # It writes 5_4_eco.odb; a database with nothing to repair is copied
 # unchanged. The database is loaded fresh, never extracted in this session
 # (runs/08).
@@ -34,6 +34,7 @@ foreach corner $::env(CORNERS) {
 
 set block  [ord::get_db_block]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 
 eco_figures before
@@ -63,9 +64,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# Slew and load first, with the flow's margin, then hold. Neither touches
-# the clock nets.
+# Slew and load first, with the flow's margin, then setup with a margin of
+# 5 ps (run 09 signed off +0.4 ps at SS), then hold. None touches the clock
+# nets.
 repair_design_helper
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 
 # Only the new and resized cells may move.
@@ -90,7 +93,6 @@ check_placement
 set touched [dict create]
 set added 0
 set changed 0
-set eco_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -102,7 +104,6 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
-  lappend eco_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -111,59 +112,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A first trial on the routed database of runs/09 stopped in detailed route
-# with DRT-1231 (no access point) on a scan enable pin of a register beside
-# a new buffer, whose net had kept its wires. The nets of every cell that
-# touches a new or moved cell, within 1 um across and in the rows above and
-# below, are routed again too.
-set dbu  [$block getDbUnitsPerMicron]
-set bin  [expr {5 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-      dict lappend bins "$bx,$by" $inst
-    }
+# Detailed route on a routed database, with only these nets unrouted,
+# stopped with DRT-1231 (a pin without an access point) on nets that had
+# kept their wires: at 30% of the first pass with only the touched nets
+# unrouted, and in the third pass with the nets of every cell beside them
+# unrouted too (trials on the routed database of runs/09). So every signal
+# wire is removed and the whole block is routed again along the global
+# route's guides, which the incremental global route updates for the
+# touched nets. This costs a full detailed route (about 50 minutes at 12
+# threads), and the new wires change slack by a few ps, which the setup and
+# hold margins of the repair above allow for.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-}
-set neighbours [dict create]
-foreach inst $eco_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $dbu}]
-  set x1 [expr {[$box xMax] + $dbu}]
-  set y0 [expr {[$box yMin] - $dbu / 4}]
-  set y1 [expr {[$box yMax] + $dbu / 4}]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx,$by"]} {
-        continue
-      }
-      foreach other [dict get $bins "$bx,$by"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-
-dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
-puts "eco: $added cells added, $changed resized or moved, [dict size $neighbours] cells beside them, [dict size $touched] nets to route again"
+puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets touched; wires of all $unrouted routed signal nets removed"
 global_route -end_incremental
 
 # The flow's own detailed route arguments (detail_route.tcl).
