@@ -125,6 +125,9 @@ views: final
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	test -f $(VIEWS)/imdc_SS.lib && test -f $(VIEWS)/imdc_FF.lib && test -f $(VIEWS)/imdc.lef
+	openroad -no_splash -python -exit tools/check_floorplan.py $(RESULTS)/6_final.odb \
+	  --floorplan $(RESULTS)/2_floorplan.odb --chains $(RESULTS)/scan_chains.json --config flow/config.mk \
+	  --abstract $(VIEWS)/imdc.lef
 	cp $(RESULTS)/6_final.gds  $(VIEWS)/imdc.gds
 	cp $(RESULTS)/6_final.v    $(VIEWS)/imdc.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/imdc.spef

@@ -32,7 +32,26 @@ puts "write_views: imdc_$label.lib written"
 
 # Exact obstruction shapes, so that the reserved M7 tracks stay free in the
 # abstract; the stock writer's bloated obstructions cover the whole of M7.
+#
+# The reservation itself is a set of M7 obstructions over the reserved
+# tracks (flow/scripts/m7_reservation.tcl), which keep the block's router
+# off them. The abstract would pass them on and block those tracks for the
+# top (tried on the database of runs/09: 977 of 1,208 M7 rectangles on
+# reserved tracks), so they are removed in this session, which writes no
+# database, before the abstract is written.
 if {$corner eq "slow"} {
+  set block  [ord::get_db_block]
+  set die    [$block getDieArea]
+  set m7     [[[ord::get_db] getTech] findLayer M7]
+  set cleared 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr cleared
+    }
+  }
+  puts "write_views: $cleared M7 reservation obstructions left out of the abstract"
   write_abstract_lef -bloat_factor 0 $::env(VIEWS_DIR)/imdc.lef
   puts "write_views: imdc.lef written"
 }

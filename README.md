@@ -91,10 +91,10 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model self-checks, testbench and mutants through signoff, the flow through global placement, the placed-design checks and `signoff run --early` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its hold and setup slack per corner; its repair runs only with `ECO_REPAIR=1` (see runs/07) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, it repairs slew, setup (5 ps margin) and hold (8 ps) with the extracted parasitics and routes the block again along its global route (about 50 minutes); `ECO_REPAIR=0` only reports (flow/scripts/eco_*.tcl) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
 | `make signoff` | The full flow to GDS (with `eco`), a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
-| `make views` | Hand-off views: GDS, LEF (exact obstructions, so the reserved M7 tracks stay open), Liberty SS and FF each written in a session of its own corner, netlist, SPEF, SDC. Written once for the slow corner on the database of run 06 as a trial; not yet built for a release |
+| `make views` | Hand-off views: GDS, LEF (exact obstructions, so the reserved M7 tracks stay open), Liberty SS and FF each written in a session of its own corner, netlist, SPEF, SDC. Checked with the floorplan checks and the abstract's M7 shapes against the reservation. Built on the final database of run 09 as a trial (231 M7 rectangles, none on a reserved track, once the reservation's own obstructions are left out; 977 were before); not yet built for a release |
 | `python3 tests/gen_cases.py` | Regenerates the testbench cases from the reference model |
 
 `build/` is where every result goes; make it a link to a scratch folder if
