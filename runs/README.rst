@@ -26,6 +26,7 @@ measured before global and detailed routing.
    07f  clock tree, all fixes       +4.9         0          +1.6        n/a      n/a       n/a    n/a       07
    08   clean checkout, routed      +15.2        0          +0.6        0        0 (rte)   n/a    n/a       08
    09   make signoff, clean         +0.4         0          -4.8        0        0         56862  7844      09
+   10   make signoff, clean, ECO    +8.8         0          +5.9        0        0         57062  7878      10
    ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

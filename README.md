@@ -21,52 +21,54 @@ cells are grey.
 
 ## Targets and results
 
-Each figure names the run that produced it (records in runs/). Run 06 is
-the first whole sign-off run on the routed database. Run 09 is the first
-`make signoff` from a clean checkout that ran to its verdict: the flow from
-the RTL to GDS, the sign-off command in both modes at SS, TT and FF, and
-the project's own checks, in 80 minutes at 12 threads.
+Each figure names the run that produced it (records in runs/). Run 09 was
+the first `make signoff` from a clean checkout that ran to its verdict
+(SIGNOFF FAIL, three timing and slew misses). Run 10 repeated it with the
+fixes for those misses: from the RTL to GDS with the slew and hold ECO,
+the sign-off command in both modes at SS, TT and FF, and the project's own
+checks, in 137 minutes at 12 threads.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +0.4 ps routed, sign-off (+1.6 ps in run 06, +21.9 ps placed in run 05) | 09 (06, 05) |
-| Hold, SS and FF | >= 0 | -4.8 ps at FF on 22 SRAM data inputs; SS +8.3 ps, TT +5.5 ps | 09 |
-| Data pin slew | at most 0.32 ns | 0.341 ns at SS on 30 pins of one net | 09 |
-| Clock slew at registers (TT) | at most 60 ps | 88.7 ps on 7 of 6,869 pins (passed in run 08; 147 ps in run 06) | 09 (08, 06) |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +8.8 ps routed, sign-off (+0.4 ps in run 09) | 10 (09) |
+| Hold, SS and FF | >= 0 | +5.9 ps at FF, +15.5 ps at SS, +10.6 ps at TT (-4.8 ps at FF in run 09) | 10 (09) |
+| Data pin slew | at most 0.32 ns | 0.254 ns at SS (0.341 ns in run 09) | 10 (09) |
+| Clock slew at registers (TT) | at most 60 ps | 49.1 ps, 0 of 6,869 pins over (88.7 ps in run 09) | 10 (09) |
 | Block pair, one butterfly unit | about 5,700 cycles | 5,512 cycles | testbench workload |
 | Block pair, two butterfly units (locked goal) | at most 3,400 cycles | not built (BUTTERFLIES = 1) | 01 |
-| Standard cells as placed | about 52,000 | 56,862 routed (44,129 without buffers and ties) | 09 |
+| Standard cells as placed | about 52,000 | 57,062 routed (44,129 without buffers and ties) | 10 |
 | Outline | 1.6:1 at 53% | 187.424 x 116.640 um, core 1.630:1, 53.06% at the floorplan | 05 |
-| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 09 |
-| SLVT share | at most 28% of cells | 7.1% | 09 |
-| Routing | no overflow, no DRC | 0 overflow, 0 router rule violations, 0 judged DRC markers, 0 opens and shorts | 09 |
-| Static IR drop | within 2% per rail | 1.25% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 09 |
-| Power on the workload | | 67.4 mW (estimate, as above) | 09 |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, mutants passed (3 survivors, reasons in tb/plan.rst) | 09 |
+| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 10 |
+| SLVT share | at most 28% of cells | 7.1% | 10 |
+| Routing | no overflow, no DRC | 0 overflow, 0 router rule violations, 0 judged DRC markers, 0 opens and shorts | 10 |
+| Static IR drop | within 2% per rail | 1.25% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 10 |
+| Power on the workload | | 67.5 mW (estimate, as above) | 10 |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, mutants passed (3 survivors, reasons in tb/plan.rst) | 10 |
 
 ![Routed imdc](runs/routed.png)
 
 ## Status
 
-The block is **not signed off**. Run 09 ran `make signoff` from a clean
-checkout to its verdict, SIGNOFF FAIL with 21 checks passed and every
-project check passed (runs/09). Its misses, each in signoff/pending with
-its figure and cause:
+The block is **not signed off**: the verdict of run 10 is SIGNOFF OPEN
+(27 checks passed), and the one open item is the locked two-unit
+throughput goal (below), which stands in signoff/pending. Every other check
+of the sign-off command passes in both modes at every corner, and every
+project check passes (runs/10).
 
-- hold at FF, -4.8 ps on 22 data inputs of one SRAM, whose clock buffer's
-  routed wire made its clock later than the global-route estimate;
-- clock pin slew at TT, 88.7 ps against 60 on 7 registers of the term
-  accumulate leaves, whose clock pins spread up to 46 um;
-- data pin slew, 0.341 ns against 0.32 at SS on 30 pins of one net with 64
-  loads 30 um from their driver;
-- the locked two-unit throughput goal (open, see below).
+`make signoff` in run 10 ran from a clean checkout to its verdict. That
+verdict was SIGNOFF FAIL only because the pending rows of run 09's three
+misses (hold at FF, data pin slew, register clock slew) no longer had
+anything under them; the rows were removed and the whole sign-off command
+was run again on the same database, giving SIGNOFF OPEN. The fixes: wide
+clock leaves split after the tree, and an ECO stage that repairs slew,
+setup and hold with the extracted parasitics and routes the block again
+(runs/10). Run 09 showed that run 08's layout misses came from the ECO
+stage writing a database that it had extracted; no stage does that now.
 
-Routing, DRC and LVS failed only on their pending rows from run 08: the
-misses under them are gone, which shows that their cause was the ECO stage
-writing the database after extraction. Those rows are removed. The RTL
-passes every testbench run, gate-level simulation, equivalence and the RTL
-comparison, and the layout passes placement, routing, grid, IR, DRC and
-LVS.
+Known weaknesses: the ECO stage costs a second full detailed route, since
+an incremental one stopped twice with DRT-1231; hold at FF is +5.9 ps, near
+the few ps that flat timing at the top can take; the cell count is about
+5,000 over the estimate, mostly hold buffers.
 
 **RTL freeze.** The RTL is frozen at commit e523b67 (the term accumulate
 loop with an operand register). The outline that 53% starting utilization
