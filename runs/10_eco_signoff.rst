@@ -152,3 +152,14 @@ Weaknesses that remain
 * Setup at SS is +8.8 ps on a clock gate enable in the Newton divider.
 * 57,062 cells against the estimate of about 52,000, mostly hold buffers
   (8,920 instances named hold* in the final netlist).
+
+Hand-off views (trial)
+----------------------
+
+The view script (flow/scripts/write_views.tcl) was run on this run's final
+database once for each corner, in the flow's environment, rather than
+through ``make views``. The LEF has 205 M7 rectangles, none on a reserved
+track (the floorplan check with ``--abstract`` passed); the SS and FF
+Liberty views give coef_valid a clock-to-output of 465 and 291 ps at the
+smallest load, so the fast view does not carry the slow delays. The views
+were not checked further and are not committed.
