@@ -156,9 +156,11 @@ Weaknesses that remain
 Hand-off views (trial)
 ----------------------
 
-The view script (flow/scripts/write_views.tcl) was run on this run's final
-database once for each corner, in the flow's environment, rather than
-through ``make views``. The LEF has 205 M7 rectangles, none on a reserved
+The view script (flow/scripts/write_views.tcl) was first run on this
+run's final database once for each corner, in the flow's environment, and
+then ``make views`` ran in the same clean checkout at commit 60e7d14
+(1 min 15 s; no flow stage was rebuilt; the floorplan checks and the
+abstract check passed). The LEF has 205 M7 rectangles, none on a reserved
 track (the floorplan check with ``--abstract`` passed); the SS and FF
 Liberty views give coef_valid a clock-to-output of 465 and 291 ps at the
 smallest load, so the fast view does not carry the slow delays. The views

@@ -96,7 +96,7 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, it repairs slew, setup (5 ps margin) and hold (8 ps) with the extracted parasitics and routes the block again along its global route (about 50 minutes); `ECO_REPAIR=0` only reports (flow/scripts/eco_*.tcl) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
 | `make signoff` | The full flow to GDS (with `eco`), a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
-| `make views` | Hand-off views: GDS, LEF (exact obstructions, so the reserved M7 tracks stay open), Liberty SS and FF each written in a session of its own corner, netlist, SPEF, SDC. Checked with the floorplan checks and the abstract's M7 shapes against the reservation. Built on the final database of run 10 by the view script, run per corner in the flow's environment rather than through make views: 205 M7 rectangles in the LEF, none on a reserved track (on run 09's database 977 of 1,208 were, before the reservation's own obstructions were left out); coef_valid clock-to-output 465 ps in the SS view and 291 ps in the FF view at the smallest load. Not yet built for a release |
+| `make views` | Hand-off views: GDS, LEF (exact obstructions, so the reserved M7 tracks stay open), Liberty SS and FF each written in a session of its own corner, netlist, SPEF, SDC. Checked with the floorplan checks and the abstract's M7 shapes against the reservation. `make views` ran on the final database of run 10 in its clean checkout (1 min 15 s, no stage rebuilt, all checks passed): 205 M7 rectangles in the LEF, none on a reserved track (on run 09's database 977 of 1,208 were, before the reservation's own obstructions were left out); coef_valid clock-to-output 465 ps in the SS view and 291 ps in the FF view at the smallest load. Not yet built for a release |
 | `python3 tests/gen_cases.py` | Regenerates the testbench cases from the reference model |
 
 `build/` is where every result goes; make it a link to a scratch folder if
