@@ -158,7 +158,7 @@ Hand-off views (trial)
 
 The view script (flow/scripts/write_views.tcl) was first run on this
 run's final database once for each corner, in the flow's environment, and
-then ``make views`` ran in the same clean checkout at commit 60e7d14
+then ``make views`` ran in the same clean checkout at commit 2a5765e
 (1 min 15 s; no flow stage was rebuilt; the floorplan checks and the
 abstract check passed). The LEF has 205 M7 rectangles, none on a reserved
 track (the floorplan check with ``--abstract`` passed); the SS and FF
