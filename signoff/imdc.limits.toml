@@ -64,7 +64,13 @@ modes     = ["func"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# block-pair throughput with two butterfly units
+# block-pair throughput with one butterfly unit, the count that the trial
+# synthesis set (two units would allow at most 3,400 cycles)
 [[goal]]
 figure = "bench_pair_cycles"
-max    = 3400
+max    = 5700
+
+# outline fixed at RTL freeze: 187.424 x 116.640 um
+[[goal]]
+figure = "die_area_um2"
+max    = 21862
