@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan place cts route eco final report signoff checks views test test-function test-place clean
+.PHONY: synth floorplan place cts route eco final report signoff checks views write-views test test-function test-place clean
 
 # ---- Flow stages -----------------------------------------------------------
 
@@ -70,10 +70,10 @@ report:
 
 # ---- Sign-off --------------------------------------------------------------
 
-# The sign-off command, then the project's own checks; the verdict of both
-# decides the exit status. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
-signoff: final
+# The hand-off views, the sign-off command, then the project's own checks;
+# the verdict of both decides the exit status. SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv.
+signoff: views
 	status=0; \
 	signoff run signoff/imdc.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
@@ -117,21 +117,51 @@ test-place:
 
 # Each timing view is written in a session of its own corner, because with
 # both corners loaded the fast view takes the slow clock-to-output
-# (flow/scripts/write_views.tcl, constraints/imdc_views.sdc).
+# (flow/scripts/write_views.tcl, constraints/imdc_views.sdc). Each mode's
+# hand-off SDC is written from the final database with every value resolved
+# (flow/scripts/write_handoff_sdc.tcl), then read back with the hand-off
+# netlist and SPEF in a fresh session, once as written and once with a port
+# renamed, which must fail (tools/check_handoff_sdc.py). The Liberty views,
+# the abstract and the hand-off SDCs are committed in views/, and sign-off
+# compares them with these ([[rebuilt]] in signoff/imdc.toml).
+HANDOFF_MODES  := func shift
+HANDOFF_CLOCKS_func  := --clock clk=1000 --clock axil_clk=2000
+HANDOFF_CLOCKS_shift := --clock clk=10000 --clock axil_clk=10000
+
 views: final
+	$(MAKE) write-views
+
+# The views of the database in build/ as it stands, without the flow's stages
+write-views:
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	  $(ORFS) CORNERS=$$corner VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/imdc_views.sdc \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(ORFS) CORNERS=slow HANDOFF_MODE=$$mode HANDOFF_SDC=$(VIEWS)/imdc_$$mode.sdc REPO_DIR=$(CURDIR) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode || exit 1; \
+	done
 	test -f $(VIEWS)/imdc_SS.lib && test -f $(VIEWS)/imdc_FF.lib && test -f $(VIEWS)/imdc.lef
+	test -f $(VIEWS)/imdc_func.sdc && test -f $(VIEWS)/imdc_shift.sdc
 	openroad -no_splash -python -exit tools/check_floorplan.py $(RESULTS)/6_final.odb \
 	  --floorplan $(RESULTS)/2_floorplan.odb --chains $(RESULTS)/scan_chains.json --config flow/config.mk \
 	  --abstract $(VIEWS)/imdc.lef
 	cp $(RESULTS)/6_final.gds  $(VIEWS)/imdc.gds
 	cp $(RESULTS)/6_final.v    $(VIEWS)/imdc.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/imdc.spef
-	cp -r constraints $(VIEWS)/
+	libs="$$($(ORFS) --no-print-directory -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	test -n "$$libs" || exit 1; \
+	for mode in $(HANDOFF_MODES); do \
+	  case $$mode in func) clocks="$(HANDOFF_CLOCKS_func)";; shift) clocks="$(HANDOFF_CLOCKS_shift)";; esac; \
+	  python3 tools/check_handoff_sdc.py --sdc $(VIEWS)/imdc_$$mode.sdc --netlist $(VIEWS)/imdc.v \
+	    --spef $(VIEWS)/imdc.spef --libs "$$libs" $$clocks \
+	    --log $(VIEWS)/check_$$mode.log || exit 1; \
+	done; \
+	python3 tools/check_handoff_sdc.py --sdc $(VIEWS)/imdc_func.sdc --netlist $(VIEWS)/imdc.v \
+	  --spef $(VIEWS)/imdc.spef --libs "$$libs" $(HANDOFF_CLOCKS_func) --rename-port coef_ready \
+	  --log $(VIEWS)/check_func_renamed.log
 
 clean:
 	rm -rf $(WORK_HOME) $(VIEWS)

@@ -10,3 +10,12 @@ set axil_clk_period 2000
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/imdc_common.sdc
+
+# ---- Reset pins ------------------------------------------------------------
+
+# Without an input delay the bounds on the reset pins time no path, so each
+# pin gets the functional inputs' budget against its clock.
+set_input_delay -clock clk      -max 400 [get_ports rst_n]
+set_input_delay -clock clk      -min 0   [get_ports rst_n]
+set_input_delay -clock axil_clk -max 400 [get_ports axil_rst_n]
+set_input_delay -clock axil_clk -min 0   [get_ports axil_rst_n]

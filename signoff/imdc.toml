@@ -126,3 +126,17 @@ names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ar
           "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
           "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no register has a field above bit 24"
+
+# ---- Hand-off views --------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/imdc_*.lib"
+built     = "build/views/imdc_*.lib"
+
+[[rebuilt]]
+committed = "views/imdc.lef"
+built     = "build/views/imdc.lef"
+
+[[rebuilt]]
+committed = "views/imdc_*.sdc"
+built     = "build/views/imdc_*.sdc"
