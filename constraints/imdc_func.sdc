@@ -13,8 +13,9 @@ source constraints/imdc_common.sdc
 
 # ---- Reset pins ------------------------------------------------------------
 
-# Without an input delay the bounds on the reset pins time no path, so each
-# pin gets the functional inputs' budget against its clock.
+# Without an input delay a plain OpenSTA session counts the first stages of
+# the reset synchronizers as unconstrained, so each reset pin gets the
+# functional inputs' budget against its clock.
 set_input_delay -clock clk      -max 400 [get_ports rst_n]
 set_input_delay -clock clk      -min 0   [get_ports rst_n]
 set_input_delay -clock axil_clk -max 400 [get_ports axil_rst_n]

@@ -674,8 +674,9 @@ The load stands for about 30 um of top-level wire on the upper layers
 9 Size
 ======
 
-The target is about 52,000 standard cells as placed. The plan's rough split
-at synthesis is listed below.
+The target is about 52,000 standard cells as placed, counted without the
+six macros, tap cells and fill. The plan's rough split at synthesis is
+listed below.
 
 =====================================  ======
 Unit                                   Cells
@@ -693,36 +694,148 @@ Control                                 1,000
 Total at synthesis                     51,000
 =====================================  ======
 
-Placement adds about 4,700 cells. These are hold buffers at the macro
-inputs (about 3,000, since each input needs about 50 ps of hold), scan hold
-buffers (about 1,400) and the clock tree (about 300). With two butterfly
-units the split would place about 55,700 cells, 7% over the target, so the
-synthesis budget is about 47,000 cells. The first synthesis counts the
-cells, and ``BUTTERFLIES`` is set to bring the placed count nearest 52,000.
-One butterfly unit saves about 6,000 cells and places about 49,700.
+The plan expected placement to add about 4,700 cells. These were hold
+buffers at the macro inputs (about 3,000, since each input needs about
+50 ps of hold), scan hold buffers (about 1,400) and the clock tree (about
+300). With two butterfly units the split would place about 55,700 cells,
+7% over the target, so the synthesis budget is about 47,000 cells. The
+trial synthesis counts the cells, and ``BUTTERFLIES`` is set to bring the
+placed count nearest 52,000. One butterfly unit saves about 6,000 cells and
+places about 49,700.
 
-The first synthesis of the full RTL gave 53,637 cells with two butterfly
-units and 47,200 with one, so the trial synthesis ran over its budget.
-Adding the cells that placement brings, two units would place about 58,300
+The trial synthesis of the full RTL gave 53,637 cells with two butterfly
+units and 47,200 with one, so it ran over its budget. With the 4,700 cells
+that placement was expected to add, two units would place about 58,300
 cells and one unit about 51,900. ``BUTTERFLIES`` is therefore 1, and a
 block pair takes at most 5,700 cycles (5,512 measured in the workload run
 of the testbench) in place of 3,400. The BUILD register reports the
 butterfly count, and the testbench applies the limit that belongs to it.
 
+9.1 Measured counts
+-------------------
+
+The cell counts of run 10 at each stage of the flow are listed below. The
+stages are the synthesized netlist, the floorplan after scan replacement
+and tie insertion, placement with its repair, the clock tree with its
+repair, global routing with its repair, the routed block before the ECO,
+and the final block after it. Macros, tap cells, fill and decap are not
+counted among the standard cells.
+
+===========================  =========  =========  =========  ======  ======  ======  ======
+Kind                         Synthesis  Floorplan  Placement  Clock   Global  Routed  Final
+                                                              tree    route
+===========================  =========  =========  =========  ======  ======  ======  ======
+Logic cells                     37,156     37,156     37,156  37,156  37,156  37,156  37,156
+Synthesis buffers                3,434      3,434          0       0       0       0       0
+Flip-flops                       6,869      6,869      6,869   6,869   6,869   6,869   6,869
+Clock gates                        104        104        104     104     104     104     104
+Tie cells                            2        270        262     262     262     262     262
+Clock buffers and inverters          0          0          0   1,339   1,339   1,339   1,339
+Port and repair buffers              0          0      2,347   2,359   2,406   2,406   2,412
+Hold buffers                         0          0          0   8,027   8,700   8,700   8,920
+Standard cells                  47,565     47,833     46,738  56,116  56,836  56,836  57,062
+SRAM macros                          6          6          6       6       6       6       6
+Tap, fill and decap                  0      3,887      3,887   3,887   3,887  72,982  72,956
+===========================  =========  =========  =========  ======  ======  ======  ======
+
+The table is printed by ``tools/cell_census.py``, which reads the stage
+databases of a build and tells the buffers apart by the instance names that
+their tools give them::
+
+   openroad -python -exit -threads 2 tools/cell_census.py build/flow/results/asap7/imdc/base
+
+Logic cells, flip-flops and clock gates do not change after synthesis. Their
+sum, 44,129, is the count without buffers and ties that the sign-off run of
+run 10 reports. The flip-flops become SDFH scan flops at the floorplan. The
+3,434 buffers from synthesis are removed at the start of placement, and
+placement repair buffers those nets again. Each tied pin gets its own tie
+cell at the floorplan, 256 of them on the write masks of the four
+register-file macros, and the scan stitch removes the eight on the
+``scan_out`` ports. The ECO adds 220 hold buffers and 6 repair buffers.
+
+9.2 Hold buffers
+----------------
+
+The hold buffers of the final block of run 10 are listed below by the path
+that each one delays, against the plan. Each buffer is traced through
+combinational cells to the pins at both ends of its path, and a buffer that
+feeds a scan input is counted as scan. The same script prints this table.
+
+==================================================  =====  ======
+Path                                                Plan   Run 10
+==================================================  =====  ======
+Scan inputs, from the previous flop of the chain    1,400   3,655
+SRAM inputs (estimate, typical-only macro views)    3,000   2,472
+Register data inputs, from input ports                  0     718
+Register data inputs, from ``axil_clk`` registers       0   1,718
+Register data inputs, between ``clk`` registers         0     357
+Total                                               4,400   8,920
+==================================================  =====  ======
+
+The SRAM figure is an estimate because the macros' typical view, with 50 ps
+of hold at its inputs, is used at SS and FF alike. The analysis of run 11
+gives each buffer to the worst endpoint whose path runs through it and
+splits the hold requirement of each class into skew, derate, uncertainty,
+library hold and margin. That method places 8,202 of the buffers, so its
+class totals differ somewhat from the table above.
+
+9.3 Against the plan
+--------------------
+
+The routed block of run 10 holds 57,062 standard cells, 9.7% above the
+target and 5,162 above the plan's 51,900 for one butterfly unit.
+Synthesis stayed close to the plan's basis, with 47,565 cells from the
+frozen RTL against 47,200 in the trial synthesis. The difference lies in
+the cells that the flow adds after synthesis.
+
+Hold buffers are 8,920 against 4,400. The plan put most of them at the SRAM
+inputs, which take 2,472. The scan chains are stitched in placement order
+within strips and not by clock leaf, so neighbouring flops of a chain can
+hang on different leaves or gated branches, and a path from QN straight to
+SI has no delay to absorb the skew between them. Run 11 found no hold
+buffer on any of the 2,939 chain links between flops on one leaf, and
+buffers on 2,018 of the 2,750 links between flops under different clock
+gates. Scan takes 3,655 buffers against 1,400.
+
+The plan counted no hold buffers on register data paths, which take 2,793
+in run 10. Of these, 1,718 lie on paths from ``axil_clk`` registers into
+the ``clk`` domain, which carry 28 ps of hold uncertainty. Another 718 lie
+behind the input ports, whose minimum input delay of 0 is counted from the
+mean clock arrival, so a register clocked after the mean needs delay. The
+remaining 357 lie between ``clk`` registers. The flow repairs hold to 10 ps
+past the uncertainty, which adds to every group.
+
+The plan counted no repair buffers, and run 10 has 2,412. Of these, 270 are
+port buffers at the inputs and outputs, and most of the rest come from the
+slew and capacitance repair at placement, which found 353 slew and 226
+capacitance violations once the synthesis buffers were removed (placement
+log of run 10). The clock tree has 1,339 cells against 300. It
+holds the tree builder's buffers and its dummy loads for balance, as well as
+the cells that the flow's clock script adds after it (split wide leaves,
+delay buffers ahead of clock gates and at the ``axil_clk`` root, and one
+buffer per SRAM clock pin). The 262 tie cells were not counted either.
+
+The design is kept as it is. No logic is added or removed to move the
+count, and ``BUTTERFLIES`` stays at 1, as chosen from the trial synthesis.
+The outline fixed at RTL freeze holds the routed block of run 10 at 58%
+utilization.
+
 10 Measured figures
 ===================
 
-The sizes above are the plan's estimates. The measured figures are recorded
-in the run table in runs/, and the quantities concerned are listed below.
+The figures of the release run (run 12, a clean build from the RTL to
+sign-off) are listed below against the targets. The run table in runs/
+gives the figures of every run.
 
-======================================  ====================  ==========
-Quantity                                Target or estimate    Measured
-======================================  ====================  ==========
-Standard cells as placed                52,000                See runs/
-Cell area                               6,700 um²             See runs/
-Core                                    180 x 112 um          See runs/
-Block pair, one butterfly unit          5,594 cycles          See runs/
-Setup WNS at SS, hold WNS at SS and FF  0 ps or better        See runs/
-Static IR drop per rail                 Within 2%             See runs/
-SLVT share of cells                     At most 28%           See runs/
-======================================  ====================  ==========
+======================================  ====================  ===========================
+Quantity                                Target or estimate    Run 12
+======================================  ====================  ===========================
+Standard cells as placed                52,000                57,062
+Cell area                               6,700 um²             7,878 um²
+Die                                     21,862 um² at most    187.424 x 116.640 um
+Block pair, one butterfly unit          5,700 cycles at most  5,512 cycles
+Setup WNS at SS                         0 ps or better        +8.8 ps
+Hold WNS at SS and FF                   0 ps or better        +15.5 ps SS, +5.9 ps FF
+Static IR drop per rail                 Within 2%             1.27% (estimate)
+SLVT share of cells                     At most 28%           7.1%
+======================================  ====================  ===========================

@@ -6,40 +6,88 @@ Ilmenite-IMDC integration notes
 ================
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
-by the top level like a macro. ``make views`` builds the hand-off views from
-the final database into ``build/views``, as listed below.
+by the top level like a macro. The views below are written from the final
+database by ``make views``, which ``make signoff`` runs ahead of the sign-off
+command. The Liberty views, the abstract and the hand-off constraints are
+also committed in ``views/``, each with a first line that names its
+generator, and the sign-off run compares them with the rebuilt ones
+(Liberty figures within 1% or 0.5 ps, the other files exactly). The layout,
+netlist and parasitics are built only, into ``build/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 28 50
+   :widths: 24 14 62
 
-   * - View
-     - File
+   * - File
+     - Committed
      - Content
-   * - Layout
-     - ``imdc.gds``
+   * - ``imdc_SS.lib``
+     - yes
+     - Timing model at SS (0.63 V, 100 C), library ``imdc_SS``
+   * - ``imdc_FF.lib``
+     - yes
+     - Timing model at FF (0.77 V, 0 C), library ``imdc_FF``
+   * - ``imdc.lef``
+     - yes
+     - Abstract: outline, pins, supply straps and obstructions
+   * - ``imdc_func.sdc``
+     - yes
+     - Hand-off constraints of the functional mode
+   * - ``imdc_shift.sdc``
+     - yes
+     - Hand-off constraints of scan shift
+   * - ``imdc.gds``
+     - no
      - Final layout. The platform's SRAM macros have no layout, so their
        cells are empty.
-   * - Abstract
-     - ``imdc.lef``
-     - Outline, pins, supply straps and obstructions. The reserved M7
-       tracks are left free.
-   * - Netlist
-     - ``imdc.v``
-     - Gate-level netlist with scan chains stitched
-   * - Timing models
-     - ``imdc_slow.lib``, ``imdc_fast.lib``
-     - Liberty at SS (0.63 V, 100 C) and FF
-   * - Parasitics
-     - ``imdc.spef``
+   * - ``imdc.v``
+     - no
+     - Gate-level netlist with the scan chains stitched
+   * - ``imdc.spef``
+     - no
      - Extracted parasitics of the block's nets
-   * - Constraints
-     - ``imdc_func.sdc``, ``imdc_shift.sdc``, ``imdc_common.sdc``
-     - One file per mode, sharing the common clocks and port budgets
 
-The SRAM macros have typical timing views only and are derated by 10%, so
-figures on their paths are estimates. The measured timing, area and IR
-drop are recorded in the run table in runs/.
+Each timing model is written by ``write_timing_model`` in a session that
+has only its own corner loaded, because with both corners loaded the fast
+model takes the slow clock-to-output and hides hold misses at the top. The
+models describe the functional mode with ``scan_en`` low. They are written
+with ideal input drive, so the top's own driver is added once, and with no
+source latency, so the block's clock insertion delay is inside the arcs.
+For example, ``coef_valid`` leaves 465 ps after ``clk`` in the SS model and
+291 ps after it in the FF model at the smallest load. The SRAM macros have
+typical timing views only and are derated by 10% inside the block, so every
+arc through an SRAM is an estimate.
+
+The abstract blocks M1 to M6 over the whole outline and gives M7, M8 and M9
+as drawn. It keeps the reserved M7 tracks free (section 3). It carries no
+SYMMETRY statement, so the orientations that section 3 allows must be
+enabled in the top's placer.
+
+1.1 Hand-off constraints
+------------------------
+
+Each hand-off SDC is written by ``write_sdc`` after the mode's sign-off
+constraints are read on the final database. Every value is resolved, so the
+file needs no other file and no Tcl variable. Times are in ps and
+capacitances in fF. The port delays are given against the clock pin of the
+register nearest the mean clock arrival (``-reference_pin``), so the files
+apply to the block's netlist. A top that times the block through its
+Liberty model uses the port budgets of section 5 instead.
+
+``make views`` reads each file back in a fresh OpenSTA session with the
+hand-off netlist, the SPEF and the kit's SS Liberty. The check fails on any
+warning while the netlist, SPEF and SDC are read (an object that matches
+nothing), on an unconstrained endpoint, an input without input delay or a
+register without a clock, and on a missing clock or a wrong period. It also
+runs once on a copy with ``coef_ready`` renamed, which must fail on that
+port.
+
+Note that the kit's clock gates carry a condition on their CLK to GCLK arc.
+With ``scan_en`` held at 1, OpenSTA then passes no clock through a gate and
+leaves the registers behind it unclocked in shift mode (4,326 unconstrained
+endpoints on the database of run 10). The check reads a copy of the kit's
+sequential Liberty without that condition, and a top that times shift mode
+must do the same.
 
 2 Clocks
 ========
@@ -50,55 +98,112 @@ The paths between the two clocks are timed as synchronous, and the block's
 constraints allow 20 ps of skew between the two clock pins, in either
 direction and at both corners. The top level must therefore check that the
 skew between ``clk`` and ``axil_clk`` at the block's pins stays within
-20 ps at SS and FF. Inside the block the ``axil_clk`` tree is balanced to
-the ``clk`` tree within 30 ps, and the insertion delays are in the Liberty
+20 ps at SS and at FF.
+
+In scan shift both clocks run at 10 ns with aligned edges. In the
+functional mode ``scan_en`` must be held low.
+
+The mean clock arrival at the block's registers, from the clock pins, is
+given below from the sign-off run. The Liberty models contain these
+insertion delays in their arcs, so the top's tree should reach the block's
+clock pins about this much earlier than its own registers to keep the
+boundary paths balanced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - ``clk``
+     - ``axil_clk``
+   * - SS
+     - 303 ps
+     - 300 ps
+   * - TT
+     - 228 ps
+     - 220 ps
+   * - FF
+     - 187 ps
+     - 174 ps
+
+2.1 Hold margin
+---------------
+
+Hold inside the block measures +5.9 ps past the 8 ps hold uncertainty at
+FF, +10.6 ps at TT and +15.5 ps at SS in the sign-off run. The worst
+endpoint at FF is a data input of the reference bank 1 SRAM
+(``u_ref_bank1``, ``wdata_in[29]``). The SRAM's typical-only view gives
+50 ps of hold at every corner, so that figure is an estimate.
+
+The flow repairs hold to 10 ps past the uncertainty after the clock tree
+and after global routing, and to 8 ps in the ECO on the extracted routed
+block. These margins cover the change of the wires after each repair. The
+full route that follows the ECO took the worst endpoint from +8.0 ps on the
+ECO's parasitics to +5.9 ps (run 11). The top times the block through its
+Liberty views, so the block's internal register paths are not timed again
+at the top. The hold checks at the block's input pins are part of the
 views.
-
-In scan shift both clocks run at 10 ns with aligned edges. In the functional
-mode ``scan_en`` must be held low.
-
-Hold inside the block is closed with 10 ps of margin, because flat timing
-at the top reads a few picoseconds worse than the block alone.
 
 3 Placement and routing
 =======================
 
 The top runs the front end's sample buses over the block on M7 and reserves
-one M7 track in three. The block blocks the M7 tracks at
-x = 0.016 + 0.192 m um from its west edge and places no metal on them,
-power included. Its x origin must lie a whole multiple of 0.192 um from
-the origin of the top's reserved-track grid (0.016 um west of a reserved
-track), so that these tracks fall on the top's reserved tracks. The die width is 0.032 + 0.192 n um,
-which keeps the alignment in a copy mirrored east to west. The block may
-therefore be placed in R0, MX, MY or R180, but never rotated by 90 degrees.
-M8 and M9 over the block carry its power mesh, and the top routes no
-signal on them there.
+one M7 track in three. The block leaves the M7 tracks at
+x = 0.016 + 0.192 m um from its west edge free of metal, power included.
+Its x origin must lie a whole multiple of 0.192 um from the origin of the
+top's reserved-track grid (0.016 um west of a reserved track), so that
+these tracks fall on the top's reserved tracks. The die width of
+187.424 um is 0.032 + 0.192 n um (n = 976), which keeps the alignment in a
+copy mirrored east to west. The block may therefore be placed in R0, MX,
+MY or R180, but never rotated by 90 degrees. M8 and M9 over the block
+carry its power mesh, and the top routes no signal on them there.
 
-The pin sides face the block's neighbours. The capture streams are on the
-west edge (reference in the north half, observation in the south half), the
-coefficient port on the east edge, AXI4-Lite, clocks and resets on the north
-edge, and the scan ports on the south edge.
+The pins lie on the edges listed below, which face the block's neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - Capture streams: ``ref_t*`` in the north half (y from 59.7 to
+       113.0 um), ``obs_t*`` in the south half (y from 3.6 to 56.9 um)
+   * - East
+     - M4
+     - Coefficient port ``coef_*``
+   * - North
+     - M5
+     - ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n`` and ``s_axil_*``
+   * - South
+     - M5
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
 
 4 Power
 =======
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, to which the
-top connects its grid. The block's static IR drop, from its M9 pins to
-the cells and macros, is within 2% per rail with 3 mW per
+top connects its grid. The block's static IR drop, from its M9 pins to the
+cells and macros, must stay within 2% per rail, with 3 mW per
 fakeregfile_128x64, 5 mW per fakeram_256x128 and the cell power of the
-workload run. In the chip the drops of the levels add, so the chip's limit
-is shared out between them. The top must keep its own drop to the block's
-M9 pins within what remains of the chip's limit after the block's 2%.
+workload run. The sign-off run measured 1.25% on VDD and 1.27% on VSS, an
+estimate because the macro powers are the specification's figures and the
+SRAM views are typical only. In the chip the drops of the levels add, so
+the top must keep its own drop to the block's M9 pins within what remains
+of the chip's limit after the block's 2%.
 
 5 Ports
 =======
 
 The block's timing assumes that each input is driven by
 BUFx4_ASAP7_75t_L and that each output drives 5 fF, about 30 um of
-top-level wire plus one input pin. The top must drive the inputs at least
-as strongly and load the outputs no more, or time the boundary again with
-its values. Each port budget is the top's share of the cycle, counted
-from the mean clock arrival at the block's registers, as listed below.
+top-level wire plus one input pin. The hand-off constraints state the same
+drive and load. The top must drive the inputs at least as strongly and load
+the outputs no more, or time the boundary again with its values. Each port
+budget is the top's share of the cycle, counted from the mean clock arrival
+at the block's registers, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +221,14 @@ from the mean clock arrival at the block's registers, as listed below.
      - 450 ps from the block pin to the capturing register
    * - ``s_axil_*``
      - 1.0 ns of the 2.0 ns ``axil_clk`` cycle, either direction
+   * - ``rst_n``, ``axil_rst_n``
+     - 400 ps of external delay, within a bound of one cycle of its clock
+       from the pin to the first synchronizer stage, with no hold
+       requirement
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 4.0 ns of the 10 ns shift cycle, either direction
 
-The minimum external delay is 0 ps on all ports.
+The minimum external delay is 0 ps on every port.
 
 6 Front end and predistorter
 ============================

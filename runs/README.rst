@@ -8,26 +8,28 @@ measured before global and detailed routing.
 
 .. table:: Run table.
 
-   ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
-   Run  Stage reached               WNS (ps)     TNS (ps)   Hold (ps)   Overfl.  DRC       Cells  Area um2  Record
-   ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
-   01   synthesis, 2 units, first   n/a          n/a        n/a         n/a      n/a       56301  11375     01
-   01   synthesis, 2 units          n/a          n/a        n/a         n/a      n/a       53637  11091     01
-   01   synthesis, 1 unit           n/a          n/a        n/a         n/a      n/a       47200  10249     01
-   02   stock clock tree, 2 units   see record   n/a        -146        n/a      n/a       62642  n/a       02
-   03A  placement, 1 unit           -38.1        -1969      n/a         n/a      n/a       47083  6924      03
-   03B  placement, 1 unit           -53.0        -7175      n/a         n/a      n/a       47085  6931      03
-   04   clock tree and repair       -22.2        -143       +8.9        n/a      n/a       56407  7778      04
-   05   placement, frozen RTL       +21.9        0          n/a         n/a      n/a       46718  6935      05
-   05   clock tree and repair       +0.1         0          +5.7        n/a      n/a       55380  7736      05
-   06   global route and repair     +0.6         0          +10.0       0        n/a       n/a    n/a       06
-   06   routed, sign-off run        +1.6         0          -2.8        0        0         57117  7865      06
-   07a  clock tree, gates moved     +0.2         see record -45.4       n/a      n/a       n/a    n/a       07
-   07f  clock tree, all fixes       +4.9         0          +1.6        n/a      n/a       n/a    n/a       07
-   08   clean checkout, routed      +15.2        0          +0.6        0        0 (rte)   n/a    n/a       08
-   09   make signoff, clean         +0.4         0          -4.8        0        0         56862  7844      09
-   10   make signoff, clean, ECO    +8.8         0          +5.9        0        0         57062  7878      10
-   ===  ==========================  ===========  =========  ==========  =======  ========  =====  ========  ======
+   ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
+   Run  Stage reached               WNS (ps)     TNS (ps)    Hold (ps)   Overfl.  DRC       Cells  Area um2  Record
+   ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
+   01   synthesis, 2 units, first   n/a          n/a         n/a         n/a      n/a       56301  11375     01
+   01   synthesis, 2 units          n/a          n/a         n/a         n/a      n/a       53637  11091     01
+   01   synthesis, 1 unit           n/a          n/a         n/a         n/a      n/a       47200  10249     01
+   02   stock clock tree, 2 units   see record   n/a         -146        n/a      n/a       62642  n/a       02
+   03A  placement, 1 unit           -38.1        -1969       n/a         n/a      n/a       47083  6924      03
+   03B  placement, 1 unit           -53.0        -7175       n/a         n/a      n/a       47085  6931      03
+   04   clock tree and repair       -22.2        -143        +8.9        n/a      n/a       56407  7778      04
+   05   placement, frozen RTL       +21.9        0           n/a         n/a      n/a       46718  6935      05
+   05   clock tree and repair       +0.1         0           +5.7        n/a      n/a       55380  7736      05
+   06   global route and repair     +0.6         0           +10.0       0        n/a       n/a    n/a       06
+   06   routed, sign-off run        +1.6         0           -2.8        0        0         57117  7865      06
+   07a  clock tree, gates moved     +0.2         see record  -45.4       n/a      n/a       n/a    n/a       07
+   07f  clock tree, all fixes       +4.9         0           +1.6        n/a      n/a       n/a    n/a       07
+   08   clean checkout, routed      +15.2        0           +0.6        0        0 (rte)   n/a    n/a       08
+   09   make signoff, clean         +0.4         0           -4.8        0        0         56862  7844      09
+   10   make signoff, clean, ECO    +8.8         0           +5.9        0        0         57062  7878      10
+   11   hold analysis of run 10     n/a          n/a         n/a         n/a      n/a       n/a    n/a       11
+   12   make signoff, views, PASS   +8.8         0           +5.9        0        0         57062  7878      12
+   ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are
 standard cells only, without taps and fill.

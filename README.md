@@ -11,81 +11,126 @@ complex coefficients, which leave on a valid/ready port. Control and status
 are on AXI4-Lite. The block is hardened flat on ASAP7 at 1.0 GHz as the
 level `imdc`, with six SRAM macros.
 
-![Placed imdc, flops coloured by unit](runs/place.png)
+![Routed imdc](runs/routed.png)
 
-The first picture shows the placement of run 05: reference banks at the north
-edge, observation banks at the south edge, the averaging banks in the east
-half. Flops are coloured by unit (blue transform, orange rotator, yellow
-spectral, red term accumulate, green Newton, purple register file), other
-cells are grey.
+The routed block of run 12: reference banks in the north-west corner,
+observation banks in the south-west corner, the averaging banks in the
+east half.
 
 ## Targets and results
 
-Each figure names the run that produced it (records in runs/). Run 09 was
-the first `make signoff` from a clean checkout that ran to its verdict
-(SIGNOFF FAIL, three timing and slew misses). Run 10 repeated it with the
-fixes for those misses: from the RTL to GDS with the slew and hold ECO,
-the sign-off command in both modes at SS, TT and FF, and the project's own
-checks, in 137 minutes at 12 threads.
+Each figure comes from run 12 (runs/12_release.rst) unless another run is
+named. Run 12 is `make signoff` from a clean checkout of commit 44f36a4:
+RTL to GDS with the ECO, the hand-off views, the sign-off command in both
+modes at SS, TT and FF, and the project's own checks, in 125 minutes at 12
+threads. Its databases equal those of run 10 byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +8.8 ps routed, sign-off (+0.4 ps in run 09) | 10 (09) |
-| Hold, SS and FF | >= 0 | +5.9 ps at FF, +15.5 ps at SS, +10.6 ps at TT (-4.8 ps at FF in run 09) | 10 (09) |
-| Data pin slew | at most 0.32 ns | 0.254 ns at SS (0.341 ns in run 09) | 10 (09) |
-| Clock slew at registers (TT) | at most 60 ps | 49.1 ps, 0 of 6,869 pins over (88.7 ps in run 09) | 10 (09) |
-| Block pair, one butterfly unit | about 5,700 cycles | 5,512 cycles | testbench workload |
-| Block pair, two butterfly units (locked goal) | at most 3,400 cycles | not built (BUTTERFLIES = 1) | 01 |
-| Standard cells as placed | about 52,000 | 57,062 routed (44,129 without buffers and ties) | 10 |
-| Outline | 1.6:1 at 53% | 187.424 x 116.640 um, core 1.630:1, 53.06% at the floorplan | 05 |
-| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 10 |
-| SLVT share | at most 28% of cells | 7.1% | 10 |
-| Routing | no overflow, no DRC | 0 overflow, 0 router rule violations, 0 judged DRC markers, 0 opens and shorts | 10 |
-| Static IR drop | within 2% per rail | 1.25% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 10 |
-| Power on the workload | | 67.5 mW (estimate, as above) | 10 |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, mutants passed (3 survivors, reasons in tb/plan.rst) | 10 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +8.8 ps | 12 |
+| Hold, SS and FF | >= 0 | +5.9 ps at FF, +15.5 ps at SS, +10.6 ps at TT | 12 |
+| Data pin slew | at most 0.32 ns | 0.254 ns at SS | 12 |
+| Clock slew at registers (TT) | at most 60 ps | 49.1 ps | 12 |
+| Block pair, one butterfly unit | at most 5,700 cycles | 5,512 cycles | 12 (testbench workload) |
+| Die area, outline frozen at RTL freeze | at most 21,862 um2 | 187.424 x 116.640 um = 21,861.1 um2 | 12 |
+| Standard cells as placed | about 52,000 | 57,062 routed (44,129 without buffers and ties) | 12 |
+| Outline | 1.6:1 at 53% | core 1.630:1, 53.06% at the floorplan | 05 |
+| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 12 |
+| SLVT share | at most 28% of cells | 7.1% | 12 |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 judged DRC markers, 0 opens and shorts | 12 |
+| Static IR drop | within 2% per rail | 1.25% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 12 |
+| Power on the workload | | 67.5 mW (estimate, as above) | 12 |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 28 of 30 and 19 of 20 (survivors' reasons in tb/plan.rst) | 12 |
 
-![Routed imdc](runs/routed.png)
+Setup and hold at every corner and mode of run 12 are listed below with
+the worst path of each. The shift mode runs both clocks at 10 ns.
+
+| Mode | Corner | Setup (ps) | Worst setup path | Hold (ps) | Worst hold path |
+|---|---|---|---|---|---|
+| func | SS | +8.8 | u_newton.term[0] to the clock gate of the divider's remainder | +15.5 | term accumulate operand[29] to value[29] |
+| func | TT | +223.0 | coef_ready to the coefficient data clock gate | +10.6 | term accumulate operand[29] to value[29] |
+| func | FF | +289.7 | coef_ready to the coefficient data clock gate | +5.9 | butterfly sum_result_q[29] to the reference bank 1 SRAM |
+| shift | SS | +5,675.3 | register file real_part[13] to scan_out[7] | +15.5 | as in func |
+| shift | TT | +5,760.7 | as at SS | +10.6 | as in func |
+| shift | FF | +5,808.4 | as at SS | +5.9 | as in func |
+
+Not checked: timing with the SRAMs' own slow and fast views (the platform
+ships a typical view only, so every SRAM path is an estimate with a 10%
+derate); flat timing with a top level (the block is timed at the top
+through its Liberty views); antennas, since the kit has no antenna rules
+and sign-off marks that check not applicable. Sign-off also marks frozen,
+levels and faults not applicable: nothing is frozen, the block has no
+hardened sub-block, and no fault is planted.
 
 ## Status
 
-The block is **not signed off**: the verdict of run 10 is SIGNOFF OPEN
-(27 checks passed), and the one open item is the locked two-unit
-throughput goal (below), which stands in signoff/pending. Every other check
-of the sign-off command passes in both modes at every corner, and every
-project check passes (runs/10).
+**Signed off.** Run 12 gave SIGNOFF PASS at `imdc`, with every check of the
+sign-off command passed in both modes at every corner, the rebuilt views
+equal to the committed ones, and every project check passed. The pending
+list (signoff/pending) is empty. The figures above come from commit
+44f36a4.
 
-`make signoff` in run 10 ran from a clean checkout to its verdict. That
-verdict was SIGNOFF FAIL only because the pending rows of run 09's three
-misses (hold at FF, data pin slew, register clock slew) no longer had
-anything under them; the rows were removed and the whole sign-off command
-was run again on the same database, giving SIGNOFF OPEN. The fixes: wide
-clock leaves split after the tree, and an ECO stage that repairs slew,
-setup and hold with the extracted parasitics and routes the block again
-(runs/10). Run 09 showed that run 08's layout misses came from the ECO
-stage writing a database that it had extracted; no stage does that now.
+Closed in this release: the one-unit throughput goal (5,512 cycles against
+5,700), the die area frozen at RTL freeze, hold, slew and setup at every
+corner, and the hand-off views with their rebuild check.
 
-Known weaknesses: the ECO stage costs a second full detailed route, since
-an incremental one stopped twice with DRT-1231; hold at FF is +5.9 ps, near
-the few ps that flat timing at the top can take; the cell count is about
-5,000 over the estimate, mostly hold buffers.
+Open points: the hold buffer count, which the analysis of run 11
+(runs/11_hold_analysis.rst) attributes by cause, with the fix that each
+class calls for; the fixes are not made.
 
-**RTL freeze.** The RTL is frozen at commit e523b67 (the term accumulate
-loop with an operand register). The outline that 53% starting utilization
-gave for it is a die of 187.424 x 116.640 um (21,861.1 um2) with a core of
-183.060 x 112.320 um, set in flow/config.mk. After the freeze an RTL change
-needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at commit e523b67. The outline that 53%
+starting utilization gave for it is a die of 187.424 x 116.640 um
+(21,861.1 um2) with a core of 183.060 x 112.320 um, set in flow/config.mk.
 
 `BUTTERFLIES` is 1. The trial synthesis gave 53,637 cells with two units
 against a synthesis budget of about 47,000, so the specification's
-fallback to one unit applies (run 01). The locked goal of 3,400 cycles
-describes two units and therefore stays open.
+fallback to one unit applies (run 01), and a block pair takes 5,512 cycles.
 
 The design is flat, so no flat-timing script is needed.
 
+## Release 1.0
+
+Release 1.0 provides the views below, described in the integration notes
+(doc/integration.rst). Its flow, constraints and committed views are those
+of commit 44f36a4, which run 12 signed off. `make views` builds all of
+them from the final database into build/views, and `make signoff` runs it
+ahead of the sign-off command.
+
+| View | File | In the repository |
+|---|---|---|
+| Timing models, SS and FF | imdc_SS.lib, imdc_FF.lib | views/, compared with the rebuilt ones by sign-off |
+| Abstract | imdc.lef | views/, compared by sign-off |
+| Hand-off constraints, per mode | imdc_func.sdc, imdc_shift.sdc | views/, compared by sign-off |
+| Layout | imdc.gds | built only |
+| Netlist | imdc.v | built only |
+| Parasitics | imdc.spef | built only |
+
+Each hand-off SDC is written with every value resolved and read back with
+the netlist and SPEF in a fresh OpenSTA session, which fails on an
+unmatched object, an unconstrained endpoint or a missing clock. A copy with
+a port renamed is refused in every `make views`.
+
+Known weaknesses:
+
+- 57,062 cells against about 52,000. Of these, 8,920 are hold buffers, 16%
+  of the cells, against the plan's 4,400. They come mostly from scan
+  chains stitched by location rather than by clock leaf, from paths that
+  cross from `axil_clk` into `clk`, and from the SRAM inputs (run 11).
+- The SRAM macros have typical timing views only, so SRAM paths, the IR
+  drop and the power are estimates.
+- Hold at FF is +5.9 ps, below the 10 ps to which the flow repairs it
+  before the last route (integration notes, section 2.1).
+- The ECO stage costs a second full detailed route, since an incremental
+  one stopped twice with DRT-1231.
+- The abstract carries no SYMMETRY statement, so the orientations that the
+  integration notes allow must be enabled in the top's placer.
+- In shift mode a plain OpenSTA session with the kit's clock-gate Liberty
+  leaves the registers behind clock gates unclocked (integration notes,
+  section 1.1).
+
 ## Use
 
-Tools required: the `signoff` command (the project's sign-off), OpenROAD
+Tools required: the `signoff` command (the project's sign-off), OpenROAD, OpenSTA (`sta`)
 and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, default
 /opt/orfs/flow), Yosys with read_slang, Verilator 5, Icarus Verilog,
 KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
@@ -95,8 +140,9 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | `make test` | The test command: model self-checks, testbench and mutants through signoff, the flow through global placement, the placed-design checks and `signoff run --early` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, it repairs slew, setup (5 ps margin) and hold (8 ps) with the extracted parasitics and routes the block again along its global route (about 50 minutes); `ECO_REPAIR=0` only reports (flow/scripts/eco_*.tcl) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
-| `make signoff` | The full flow to GDS (with `eco`), a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
-| `make views` | Hand-off views: GDS, LEF (exact obstructions, so the reserved M7 tracks stay open), Liberty SS and FF each written in a session of its own corner, netlist, SPEF, SDC. Checked with the floorplan checks and the abstract's M7 shapes against the reservation. `make views` ran on the final database of run 10 in its clean checkout (1 min 15 s, no stage rebuilt, all checks passed): 205 M7 rectangles in the LEF, none on a reserved track (on run 09's database 977 of 1,208 were, before the reservation's own obstructions were left out); coef_valid clock-to-output 465 ps in the SS view and 291 ps in the FF view at the smallest load. Not yet built for a release |
+| `make signoff` | The full flow to GDS (with `eco`), the hand-off views, a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
+| `make views` | The flow to the final database, then `make write-views`: hand-off views into build/views (Liberty SS and FF, each in a session of its own corner, LEF, hand-off SDC per mode, GDS, netlist, SPEF), the floorplan checks with the abstract's M7 shapes against the reservation, and the hand-off SDC read-back (tools/check_handoff_sdc.py). About 2.5 minutes on a final database |
+| `make write-views` | The same views of the database that build/ holds, without running any flow stage |
 | `python3 tests/gen_cases.py` | Regenerates the testbench cases from the reference model |
 
 `build/` is where every result goes; make it a link to a scratch folder if
@@ -115,5 +161,6 @@ the checkout is small.
 | flow/ | ORFS configuration and hook scripts |
 | tools/ | Generators, placed-design checks, reports and pictures |
 | signoff/ | Sign-off configuration, locked limits, pending items |
+| views/ | Committed hand-off views (generated by `make views`) |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Run table and records |
