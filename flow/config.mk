@@ -84,9 +84,10 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
                   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
-# Hold is repaired 10 ps past zero, because the block reads a few ps worse
-# in flat timing at the top than alone. A margin of 20 ps ran the repair
-# after the tree into its buffer limit (RSZ-0060 at 10,379 buffers, runs/07).
+# Hold is repaired 10 ps past zero, because the routes that follow each
+# repair change the wires and move hold by a few ps (runs/11). A margin of
+# 20 ps ran the repair after the tree into its buffer limit (RSZ-0060 at
+# 10,379 buffers, runs/07).
 export HOLD_SLACK_MARGIN = 10
 
 # Slew and load repair aim 20% under the limits. Routed wires read slower
