@@ -29,6 +29,7 @@ measured before global and detailed routing.
    10   make signoff, clean, ECO    +8.8         0           +5.9        0        0         57062  7878      10
    11   hold analysis of run 10     n/a          n/a         n/a         n/a      n/a       n/a    n/a       11
    12   make signoff, views, PASS   +8.8         0           +5.9        0        0         57062  7878      12
+   13   release run, PASS           +8.8         0           +5.9        0        0         57062  7878      13
    ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

@@ -64,11 +64,12 @@ hardened sub-block, and no fault is planted.
 
 ## Status
 
-**Signed off.** Run 12 gave SIGNOFF PASS at `imdc`, with every check of the
+**Signed off.** Runs 12 and 13 gave SIGNOFF PASS at `imdc`, with every check of the
 sign-off command passed in both modes at every corner, the rebuilt views
 equal to the committed ones, and every project check passed. The pending
 list (signoff/pending) is empty. The figures above come from commit
-44f36a4.
+44f36a4 (run 12), and run 13 gave the same figures at the release commit
+a2581be.
 
 Closed in this release: the one-unit throughput goal (5,512 cycles against
 5,700), the die area frozen at RTL freeze, hold, slew and setup at every
@@ -90,9 +91,12 @@ The design is flat, so no flat-timing script is needed.
 
 ## Release 1.0
 
-Release 1.0 provides the views below, described in the integration notes
-(doc/integration.rst). Its flow, constraints and committed views are those
-of commit 44f36a4, which run 12 signed off. `make views` builds all of
+Release 1.0 is commit a2581be. Its release run is run 13
+(runs/13_release_run.rst): `make signoff` from a clean checkout of that
+commit gave SIGNOFF PASS with the views rebuilt and equal to the committed
+ones, and every project check passed, in 118 minutes. Its figures equal
+run 12's. The release provides the views below, described in the
+integration notes (doc/integration.rst). `make views` builds all of
 them from the final database into build/views, and `make signoff` runs it
 ahead of the sign-off command.
 
