@@ -221,3 +221,79 @@ same way, with a failing case sought for each. They are listed below.
        pair within an average overrunning the figure for one unit.
      - Held. 5,512 cycles against about 5,700.
      - ``test=workload`` (FIGURE pair_cycles), run 01
+
+4 Review of the clock and scan changes
+======================================
+
+The clock structure, the scan order and the hold repair were changed for
+release 1.1 with the RTL frozen. The proposed changes were reviewed in the
+same way as the plan, against the requirements, sections 5 to 8 of the
+block specification, run 11 and the constraints. The review worked a chain
+across clock gates, an SRAM write and read with the moved clock pin, paths
+from ``axil_clk`` into ``clk`` and back, shift mode at 100 MHz, the common
+trunk and the repair move, at SS and FF. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - A target of 25 ps for the ``axil_clk`` mean arrival after ``clk``
+       on placement estimates. Routing moved ``axil_clk`` about 11 ps
+       later against ``clk`` than the estimate in run 12 (14.5 ps early
+       estimated, 3 ps early at sign-off), so the routed offset would be
+       about 35 ps at SS, beyond the 30 ps that section 5 gave.
+     - Medium
+     - The target is 10 ps on the estimate, so that the routed offset is
+       about 20 ps. Section 5 states the new offset.
+     - Clock arrivals of the release run in the integration notes
+   * - C2
+     - With ``axil_clk`` later, the three ``clk`` to ``axil_clk``
+       endpoints at +11 ps of hold at FF go to about -13 to -17 ps.
+     - Low
+     - Hold repair covers them. The hold cells are counted by class
+       before and after.
+     - Run record of release 1.1, hold census
+   * - C3
+     - The only hold repair before the ECO keeps 10 ps of margin, while
+       run 11 measured a move of -14.6 ps from global to detailed route,
+       so the ECO may meet many more endpoints than in run 10. HB4xp67
+       delays 35 to 45 ps at FF and 62 to 87 ps at SS, not 30 ps.
+     - Medium
+     - The ECO repairs on the extracted parasitics and routes the whole
+       block in any case. Its margin is raised from 8 to 10 ps for the
+       2.1 ps move of the final route. A first pass that kept HB2xp67 to
+       HB4xp67 to paths with 120 ps of setup slack gave the same result
+       as the single pass, and the worst setup path at global route holds
+       no delay cell (run 14), so one pass with all four stays.
+     - Release run, hold before and after the ECO
+   * - C4
+     - The leaf order of the chains and the SRAM clock targets were read
+       at SS, while FF binds hold. At ``u_avg_odd`` 16.2 ps of the FF lag
+       does not show at SS, over three times the 5 ps tolerance.
+     - Medium
+     - Both are read at FF.
+     - Tree stage log (SRAM pin and target at FF), release run census
+   * - C5
+     - CI stops after placement and checks the placement stitch, which
+       the tree stage replaces. A faulty restitch shows only in
+       ``make checks`` after the full route.
+     - Medium
+     - Not fixed. ``make checks`` traces the final chains, and the scan
+       shift simulation runs on the final database.
+     - Listed weakness in the README
+   * - C6
+     - Ordering leaves by arrival alone sends links across the die. A
+       link of 143 um adds 24.7 fF to an SDFHx1 output that also drives
+       logic, and the order adds about 35 mm of wire.
+     - Low
+     - Leaves are taken in windows of 4 ps at FF, nearest neighbour
+       within a window.
+     - Run 14: the arrival-only order gave 566 repair buffers, 481.8 mm
+       of global route and -30 ps of setup at SS; the windows gave 31,
+       434.6 mm and +0.2 ps

@@ -429,9 +429,24 @@ Clock         func      shift     Domain
 The constraints add 20 ps of pin-to-pin skew to the setup and hold
 uncertainty of paths between the clocks, in both directions and at both
 corners, which gives 50 ps for setup and 28 ps for hold. The top level
-bounds the pin skew itself. The ``axil_clk`` tree is built to the insertion
-delay of the ``clk`` tree within 30 ps at SS and FF, so paths between the
-domains need few hold buffers.
+bounds the pin skew itself.
+
+The ``axil_clk`` registers are clocked on average 10 ps after the ``clk``
+registers on the placement estimate at SS, which the routes have moved to
+about 20 ps. Paths from ``axil_clk`` into ``clk`` carry the 28 ps of hold
+uncertainty and have over 100 ps of setup slack, so the later launch saves
+their hold cells, while the paths back into ``axil_clk`` keep their hold
+with few cells.
+
+The tree builder grows a register tree and a tree for the clock gates.
+The gate tree is hung on the output of the register tree's first buffer,
+so the two share that stage and paths between gated and ungated registers
+get its reconvergence credit (about 2.5 ps at FF). Each clock gate is
+delayed until its registers' mean arrival is within 15 ps of the ungated
+mean. Each SRAM clock pin has a buffer of its own, fed from the level of
+the register tree at which the pin arrives within 5 ps of the mean arrival
+at FF of the registers that drive its inputs (the write pins for ``wclk``,
+the read pins for ``rclk``).
 
 5.1 Resets
 ----------
@@ -485,7 +500,14 @@ enable is ``scan_en``, so the gates are open during shift. There are eight
 scan chains, divided between the two clocks by their flop counts, and no
 chain mixes clocks. The scan ports stand in the RTL with ``scan_out`` tied
 low and ``scan_in`` unused, and a script of the flow swaps and stitches the
-flops, because scan replacement fails on ASAP7. The SDFH scan flops have
+flops, because scan replacement fails on ASAP7. The chains are stitched by
+location at placement and again after the clock tree. There each clock's
+leaves are taken latest first by their mean clock arrival at FF, in windows
+of 4 ps with the nearest leaf next within a window, and the flops of a leaf
+in rows. A link therefore stays within one leaf or runs from a later leaf
+into an earlier one, except by up to 4 ps within a window, so a QN-to-SI
+link needs no hold cell. The chains of a clock are equal parts of its
+order, and none ends on a reset synchronizer's first stage. The SDFH scan flops have
 only a QN output, so each flop inverts the shifted data, and a chain of odd
 length delivers its input inverted. The flow's constraints leave
 ``scan_en`` free, so shift paths get hold repair, while the sign-off modes

@@ -95,6 +95,13 @@ export HOLD_SLACK_MARGIN = 10
 # to 0.341 ns at SS against the 0.32 ns limit.
 export SLEW_MARGIN = 20
 
+# ---- Global route ----------------------------------------------------------
+
+# The stage's own repair is replaced by the hook, which repairs hold with
+# the platform's delay cells allowed.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/post_global_route.tcl
+
 # ---- Reports ---------------------------------------------------------------
 
 export SKIP_REPORT_METRICS = 1

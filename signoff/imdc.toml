@@ -127,6 +127,18 @@ names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ar
           "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no register has a field above bit 24"
 
+# ---- Goals -----------------------------------------------------------------
+
+# Recovery of release 1.1: below release 1.0's 67.5 mW on the workload
+# (estimate) and 7,878 um2 of standard cells (run 12).
+[[goal]]
+figure = "power_mw"
+max    = 67.4
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7877
+
 # ---- Hand-off views --------------------------------------------------------
 
 [[rebuilt]]

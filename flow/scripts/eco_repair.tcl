@@ -33,7 +33,9 @@ foreach corner $::env(CORNERS) {
 }
 
 set block  [ord::get_db_block]
-set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+# The full route after this repair moved hold by 2.1 ps in run 10, and the
+# block's hold target at FF is +5.9 ps, so hold is repaired to 10 ps.
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 
@@ -65,10 +67,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 # Slew and load first, with the flow's margin, then setup with a margin of
-# 5 ps (run 09 signed off +0.4 ps at SS), then hold. None touches the clock
-# nets.
+# 5 ps (run 09 signed off +0.4 ps at SS), then hold with the delay cells as
+# in the global route stage (post_global_route.tcl). None touches the clock
+# nets. The session loads no dont-use list of its own, so the flow's is
+# set here; without it run 10's ECO could take any cell of the platform.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing -setup -setup_margin $setup_margin -verbose
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 
 # Only the new and resized cells may move.

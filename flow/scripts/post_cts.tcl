@@ -92,6 +92,61 @@ foreach entry $sram_clock_pins {
   puts "post_cts: $inst_name/$pin_name on its own buffer from [$parent getName], leaf [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
+# ---- Common trunk ----------------------------------------------------------
+
+# The tree builder gives the clock gates a tree of their own, which parts
+# from the register tree at the clk port, so a path between a gated and an
+# ungated register gets no reconvergence credit at all (run 11). The gate
+# tree's root buffer goes, and its loads hang on the output of the register
+# tree's first buffer, which both trees then share.
+proc reaches_register_root {inst} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+      return 1
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      return 0
+    }
+    set inst [lindex $loads 0]
+  }
+  return 0
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set register_head ""
+set gate_root ""
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    error "post_cts: the clk port drives [$inst getName], not a tree buffer"
+  }
+  if {[reaches_register_root $inst]} {
+    set register_head $inst
+  } else {
+    set gate_root $inst
+  }
+}
+if {$register_head eq "" || $gate_root eq "" || [llength [$port_net getITerms]] != 2} {
+  error "post_cts: the clk port does not drive exactly one register tree and one gate tree"
+}
+set shared_net [[$register_head findITerm Y] getNet]
+set gate_net   [[$gate_root findITerm Y] getNet]
+foreach iterm [$gate_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    $iterm disconnect
+    $iterm connect $shared_net
+  }
+}
+puts "post_cts: gate tree root [$gate_root getName] removed, its loads on [$shared_net getName] after [$register_head getName]"
+odb::dbInst_destroy $gate_root
+odb::dbNet_destroy $gate_net
+
 # ---- Wide leaves split in two ----------------------------------------------
 
 # Returns the load pins of a leaf net, driven by a buffer and loading only
@@ -356,8 +411,14 @@ proc mean_arrival {clock_name} {
 }
 
 # The AXI4-Lite tree is much smaller than the core tree, so it arrives
-# early. Delay buffers at its root bring it within 30 ps of clk, which keeps
-# hold buffers off the paths between the two domains.
+# early. Delay buffers at its root bring its mean arrival to 10 ps after
+# clk's at the slow corner, within half a BUFx2. Paths from axil_clk into
+# clk carry 28 ps of hold uncertainty and had 137 ps of setup slack at SS,
+# while paths back into axil_clk kept 33 ps of hold slack at FF on all but
+# three endpoints, so the later tree takes hold buffers off the first kind.
+# The routes have moved axil_clk about 11 ps later against clk than this
+# estimate, which puts the routed offset near 20 ps.
+set axil_lag 10.0
 set port [$block findBTerm axil_clk]
 set root_net [[$port getNet] getName]
 set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -365,9 +426,9 @@ set location [list [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_mi
 for {set step 0} {$step < 12} {incr step} {
   set core_arrival [mean_arrival clk]
   set axil_arrival [mean_arrival axil_clk]
-  set difference [expr {$core_arrival - $axil_arrival}]
+  set difference [expr {$core_arrival + $axil_lag - $axil_arrival}]
   puts "post_cts: mean arrival clk [format %.1f $core_arrival] ps, axil_clk [format %.1f $axil_arrival] ps"
-  if {$difference < 15.0} {
+  if {$difference < 12.0} {
     break
   }
   set cell [expr {$difference > 60.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
@@ -378,6 +439,92 @@ for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
 }
 
+# ---- SRAM clock pins with their registers ----------------------------------
+
+# Hung at leaf level, each SRAM clock pin arrived after the registers that
+# write it, by up to 54 ps at FF at u_avg_odd (run 11), and every input of
+# the macro paid that lag in hold buffers. The feed of each pin's buffer
+# moves up the register tree while the pin arrives more than 5 ps after the
+# mean clock arrival of the registers that launch into its inputs, and a
+# delay buffer goes in front of it while it is more than 10 ps early. Both
+# are read at FF, where hold binds. The register file macros time write
+# pins to wclk and read pins to rclk.
+proc sram_launch_arrival {inst clock_pin} {
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend clock_pins [[$iterm getMTerm] getName]
+    }
+  }
+  set prefix [string index $clock_pin 0]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    set name [get_property $pin lib_pin_name]
+    if {$name in $clock_pins} {
+      continue
+    }
+    if {[llength $clock_pins] == 1 || [string index $name 0] eq $prefix} {
+      lappend inputs $pin
+    }
+  }
+  set total 0.0
+  set count 0
+  foreach start [get_fanin -flat -startpoints_only -to $inputs] {
+    if {[get_property $start is_clock]} {
+      set total [expr {$total + [get_property $start arrival_min_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+set sram_targets [dict create]
+foreach entry $sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set target [sram_launch_arrival $inst $pin_name]
+  if {$target ne ""} {
+    dict set sram_targets "$inst_name/$pin_name" [list $inst $pin_name $target none]
+  }
+}
+for {set step 0} {$step < 8 && [dict size $sram_targets] > 0} {incr step} {
+  dict for {key entry} $sram_targets {
+    lassign $entry inst pin_name target last
+    set iterm   [$inst findITerm $pin_name]
+    set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $pin_name"] arrival_min_rise]
+    set lag     [expr {$arrival - $target}]
+    set buffer  [[[$iterm getNet] getFirstOutput] getInst]
+    set feed    [[$buffer findITerm A] getNet]
+    set parent  [[$feed getFirstOutput] getInst]
+    set action  none
+    if {$lag > 5.0 && $last ne "delay" && [string match BUF* [[$parent getMaster] getName]]} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+      set action up
+    } elseif {$lag < -10.0} {
+      lassign [$buffer getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+        -load_pins [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction==input"] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_clock_delay_$step -net_name sram_clock_delay_net
+      set action delay
+    }
+    puts "post_cts: $key at [format %.1f $arrival] ps, launch registers at [format %.1f $target] ps, [expr {$action eq "none" ? "kept" : $action}]"
+    if {$action eq "none"} {
+      dict unset sram_targets $key
+    } else {
+      dict set sram_targets $key [list $inst $pin_name $target $action]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ---- Scan chains in arrival order ------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # ---- Repair ----------------------------------------------------------------
 
 # The clock gates moved to their sinks before the tree, which lengthens the
@@ -385,7 +532,10 @@ for {set step 0} {$step < 12} {incr step} {
 # limit at all three corners. Slew and load are repaired again here, with
 # the flow's slew margin, before timing.
 repair_design_helper
-repair_timing_helper
+
+# Hold is repaired after global routing, whose parasitics are closer to the
+# routed ones than the placement estimate (post_global_route.tcl).
+repair_timing_helper -setup
 
 detailed_placement
 check_placement -verbose
