@@ -284,8 +284,10 @@ trunk and the repair move, at SS and FF. Its findings are listed below.
        the tree stage replaces. A faulty restitch shows only in
        ``make checks`` after the full route.
      - Medium
-     - Not fixed. ``make checks`` traces the final chains, and the scan
-       shift simulation runs on the final database.
+     - Not fixed. ``make checks`` traces the final chains against the
+       chain file and runs the scan shift simulation on the final
+       database. A CI test of the restitch script itself would be a test
+       of a build script, which the requirements leave out.
      - Listed weakness in the README
    * - C6
      - Ordering leaves by arrival alone sends links across the die. A
