@@ -64,20 +64,20 @@ hardened sub-block, and no fault is planted.
 
 ## Status
 
-**Signed off.** Runs 12 and 13 gave SIGNOFF PASS at `imdc`, with every check of the
-sign-off command passed in both modes at every corner, the rebuilt views
-equal to the committed ones, and every project check passed. The pending
-list (signoff/pending) is empty. The figures above come from commit
-44f36a4 (run 12), and run 13 gave the same figures at the release commit
-a2581be.
+**Release 1.0 is signed off and is the current release.** Runs 12 and 13
+gave SIGNOFF PASS at `imdc` at commits 44f36a4 and a2581be, with every
+check of the sign-off command passed in both modes at every corner, the
+rebuilt views equal to the committed ones, and every project check passed.
+The figures above are release 1.0's.
 
-Closed in this release: the one-unit throughput goal (5,512 cycles against
-5,700), the die area frozen at RTL freeze, hold, slew and setup at every
-corner, and the hand-off views with their rebuild check.
-
-Open points: the hold buffer count, which the analysis of run 11
-(runs/11_hold_analysis.rst) attributes by cause, with the fix that each
-class calls for; the fixes are not made.
+**Release 1.1 is in progress on main and is not signed off.** Main changes
+the clock structure, the scan order and the hold repair with the RTL
+unchanged (block specification, sections 5 and 6, and the design review,
+section 4). At global route (run 14) the block holds 1,558 hold cells
+against 8,700 and 49,769 standard cells against 56,836. Its first routed
+run from a clean checkout (run 15) had not ended when this was written,
+so the committed views are still release 1.0's and `make signoff` on main
+fails the views' rebuild check until they are replaced.
 
 **RTL freeze.** The RTL is frozen at commit e523b67. The outline that 53%
 starting utilization gave for it is a die of 187.424 x 116.640 um
@@ -89,16 +89,22 @@ fallback to one unit applies (run 01), and a block pair takes 5,512 cycles.
 
 The design is flat, so no flat-timing script is needed.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit a2581be. Its release run is run 13
-(runs/13_release_run.rst): `make signoff` from a clean checkout of that
-commit gave SIGNOFF PASS with the views rebuilt and equal to the committed
-ones, and every project check passed, in 118 minutes. Its figures equal
-run 12's. The release provides the views below, described in the
-integration notes (doc/integration.rst). `make views` builds all of
-them from the final database into build/views, and `make signoff` runs it
-ahead of the sign-off command.
+| Release | Commit | Release run | What changed |
+|---|---|---|---|
+| 1.0 | a2581be | run 13, SIGNOFF PASS | First signed-off block |
+| 1.1 | not yet | not yet | Scan chains restitched after the tree by clock arrival, SRAM clock pins timed to their launch registers, a shared first clock buffer, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells |
+
+To rebuild release 1.0, check out commit a2581be and run `make signoff`
+with `build/` empty (NUM_CORES=12, about two hours). Its release run is
+run 13 (runs/13_release_run.rst): `make signoff` from a clean checkout of
+that commit gave SIGNOFF PASS with the views rebuilt and equal to the
+committed ones, and every project check passed, in 118 minutes. The
+release provides the views below, described in the integration notes
+(doc/integration.rst). `make views` builds all of them from the final
+database into build/views, and `make signoff` runs it ahead of the
+sign-off command.
 
 | View | File | In the repository |
 |---|---|---|
@@ -116,10 +122,14 @@ a port renamed is refused in every `make views`.
 
 Known weaknesses:
 
-- 57,062 cells against about 52,000. Of these, 8,920 are hold buffers, 16%
-  of the cells, against the plan's 4,400. They come mostly from scan
-  chains stitched by location rather than by clock leaf, from paths that
-  cross from `axil_clk` into `clk`, and from the SRAM inputs (run 11).
+- Release 1.0 has 57,062 cells against about 52,000. Of these, 8,920 are
+  hold buffers, 16% of the cells, against the plan's 4,400. They come
+  mostly from scan chains stitched by location rather than by clock leaf,
+  from paths that cross from `axil_clk` into `clk`, and from the SRAM
+  inputs (run 11). Main addresses them for release 1.1 (above).
+- The chains that the tree stage stitches again are checked only on the
+  final database, by `make checks`. CI checks the placement stitch, which
+  the tree stage replaces (design review, finding C5).
 - The SRAM macros have typical timing views only, so SRAM paths, the IR
   drop and the power are estimates.
 - Hold at FF is +5.9 ps, below the 10 ps to which the flow repairs it
@@ -142,7 +152,7 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model self-checks, testbench and mutants through signoff, the flow through global placement, the placed-design checks and `signoff run --early` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, it repairs slew, setup (5 ps margin) and hold (8 ps) with the extracted parasitics and routes the block again along its global route (about 50 minutes); `ECO_REPAIR=0` only reports (flow/scripts/eco_*.tcl) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, it repairs slew, setup (5 ps margin) and hold (10 ps, with the kit's delay cells) with the extracted parasitics and routes the block again along its global route (about 50 minutes); `ECO_REPAIR=0` only reports (flow/scripts/eco_*.tcl) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
 | `make signoff` | The full flow to GDS (with `eco`), the hand-off views, a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
 | `make views` | The flow to the final database, then `make write-views`: hand-off views into build/views (Liberty SS and FF, each in a session of its own corner, LEF, hand-off SDC per mode, GDS, netlist, SPEF), the floorplan checks with the abstract's M7 shapes against the reservation, and the hand-off SDC read-back (tools/check_handoff_sdc.py). About 2.5 minutes on a final database |
