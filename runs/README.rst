@@ -30,6 +30,8 @@ measured before global and detailed routing.
    11   hold analysis of run 10     n/a          n/a         n/a         n/a      n/a       n/a    n/a       11
    12   make signoff, views, PASS   +8.8         0           +5.9        0        0         57062  7878      12
    13   release run, PASS           +8.8         0           +5.9        0        0         57062  7878      13
+   14A  global route, chain order   -42.6        see record  -0.5        0        n/a       50629  7488      14
+   14B  global route, all changes   -2.8         -3.2        +8.6        0        n/a       49769  7387      14
    ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are
