@@ -75,9 +75,12 @@ the clock structure, the scan order and the hold repair with the RTL
 unchanged (block specification, sections 5 and 6, and the design review,
 section 4). At global route (run 14) the block holds 1,558 hold cells
 against 8,700 and 49,769 standard cells against 56,836. Its first routed
-run from a clean checkout (run 15) had not ended when this was written,
-so the committed views are still release 1.0's and `make signoff` on main
-fails the views' rebuild check until they are replaced.
+run from a clean checkout (run 15, runs/15_routed_run.rst) had not ended
+when this was written. Its detailed route converges far more slowly than
+release 1.0's (3,019 violations after 42 minutes of the first
+optimization pass), for a cause not yet found. The committed views are
+still release 1.0's, so `make signoff` on main fails the views' rebuild
+check until they are replaced.
 
 **RTL freeze.** The RTL is frozen at commit e523b67. The outline that 53%
 starting utilization gave for it is a die of 187.424 x 116.640 um
