@@ -6,7 +6,10 @@ Ilmenite-IMDC integration notes
 ================
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
-by the top level like a macro. The views below are written from the final
+by the top level like a macro. These notes and the committed views describe
+release 1.0 (commit a2581be, release run 13). The clock and hold repair
+changes on main after it have not been signed off, and their figures will
+replace those below when they are. The views below are written from the final
 database by ``make views``, which ``make signoff`` runs ahead of the sign-off
 command. The Liberty views, the abstract and the hand-off constraints are
 also committed in ``views/``, each with a first line that names its
