@@ -29,11 +29,26 @@ Detailed routing is much slower than in run 10, whose detailed route took
    Completing 70% with 2531 violations.
        elapsed time = 00:22:23                          (2nd iteration)
 
-Run 10 had 17,066 violations after its ECO route's first pass. The cause of
-the slower convergence was not found. Candidates are the 1,558 HB4xp67
-cells, which are small cells with close pins, and the scan nets that the
-tree stage stitched again. The violations by type and location were not
-read, since the router writes them only at its end.
+Run 10 had 17,066 violations after its ECO route's first pass. After the
+first optimization pass of this run the router listed the violations
+below by type and layer. Most lie on M2 and M3, and 178 on M1::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     73      0     31      0
+   EOL                  0    170      0     42      0     39      0      6
+   Metal Spacing      178     59      0    456      0    111      0     27
+   Recheck              9    165      0    105      0     14      0      5
+   Short                0    134      9    153      0     45      1     10
+   eolKeepOut           0    798      0    162      0    157      0     30
+
+The routed wire after that pass is 349.2 mm (M2 87.9, M3 127.4, M4 71.9,
+M5 28.0, M6 31.8, M7 2.1 mm), against 321.8 mm in run 09, although this
+block has about 7,000 fewer cells. The extra wire most likely comes from
+the scan links of the new chain order, which run between leaves in each
+4 ps window, and crowds M2 and M3. This was not separated from the effect
+of the 1,558 HB4xp67 cells, whose pins are close together. The locations
+of the violations were not read, since the router writes them only at its
+end.
 
 Not done
 --------
