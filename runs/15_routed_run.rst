@@ -45,10 +45,32 @@ The routed wire after that pass is 349.2 mm (M2 87.9, M3 127.4, M4 71.9,
 M5 28.0, M6 31.8, M7 2.1 mm), against 321.8 mm in run 09, although this
 block has about 7,000 fewer cells. The extra wire most likely comes from
 the scan links of the new chain order, which run between leaves in each
-4 ps window, and crowds M2 and M3. This was not separated from the effect
+4 ps window, and crowds M2 and M3. The flop-to-flop distance summed over
+every chain link, from each chain file and the tree database, bears this
+out:
+
+.. table:: Scan link length by chain order (Manhattan, flop centre to flop centre).
+
+   ==============================  ===========  ========  ============
+   Order                           Links (mm)   Longest   Over 50 um
+   ==============================  ===========  ========  ============
+   Placement stitch (release 1.0)  12.3         65.2 um   2
+   Arrival alone (run 14, A)       73.2         224.3 um  373
+   4 ps windows (run 14, B)        41.4         137.4 um  26
+   ==============================  ===========  ========  ============
+
+The windowed order adds about 29 mm of scan wire, close to the 27 mm that
+the routed total grew by. This was not separated from the effect
 of the 1,558 HB4xp67 cells, whose pins are close together. The locations
 of the violations were not read, since the router writes them only at its
 end.
+
+Next step
+---------
+
+The scan order should keep each chain inside a region, as the placement
+stitch's strips do, and order leaves by arrival only within it, so that
+the links stay short. That change was not made or tried.
 
 Not done
 --------
