@@ -68,9 +68,15 @@ end.
 Next step
 ---------
 
-The scan order should keep each chain inside a region, as the placement
-stitch's strips do, and order leaves by arrival only within it, so that
-the links stay short. That change was not made or tried.
+Keeping each chain inside a vertical strip of its clock's flops, as the
+placement stitch does, and ordering leaves by arrival only within it, was
+tried on the same placed database through the tree stage only (3 threads,
+not committed). It gave 38.3 mm of scan links, the longest 96.3 um, and
+18 links over 50 um, so strips alone save little. The flops of one leaf
+lie spread among those of other leaves, so even the links inside a leaf
+are long. A better start keeps the placement order, whose links are short,
+and reorders only where a link crosses from an earlier leaf into a later
+one. That change was not made or tried.
 
 Not done
 --------
