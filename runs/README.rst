@@ -32,6 +32,7 @@ measured before global and detailed routing.
    13   release run, PASS           +8.8         0           +5.9        0        0         57062  7878      13
    14A  global route, chain order   -42.6        see record  -0.5        0        n/a       50629  7488      14
    14B  global route, all changes   -2.8         -3.2        +8.6        0        n/a       49769  7387      14
+   15   make signoff, unfinished    n/a          n/a         n/a         0        see rec.  n/a    n/a       15
    ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are
