@@ -26,8 +26,12 @@ Detailed routing is much slower than in run 10, whose detailed route took
    Completing 100% with 2720 violations.
        elapsed time = 00:42:32                          (1st iteration)
    [INFO DRT-0199]   Number of violations = 3019.
-   Completing 70% with 2531 violations.
-       elapsed time = 00:22:23                          (2nd iteration)
+   [INFO DRT-0199]   Number of violations = 2274.     (2nd iteration)
+   [INFO DRT-0199]   Number of violations = 192.      (3rd iteration)
+   [INFO DRT-0199]   Number of violations = 93.       (4th iteration)
+
+The route converged after the third pass, about 2 h 45 min after the run
+started, where run 10's whole detailed route took under an hour.
 
 Run 10 had 17,066 violations after its ECO route's first pass. After the
 first optimization pass of this run the router listed the violations
