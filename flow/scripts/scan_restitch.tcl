@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
 # scan_restitch.tcl
-# Scan chains stitched again in clock arrival order
+# Scan chains walked again by clock arrival, after the tree
 # ----------------------------------------------------------------------------
 
 # The chains of the placement stitch follow location only, so a link often
 # joins flops under different clock gates, and a QN-to-SI link has no delay
 # to absorb their skew: run 11 found hold buffers on 2,018 of the 2,750
 # links between gated branches and on none of the 2,939 links within one
-# leaf. Here each clock's flops are ordered by the clock arrival of their
-# leaf, latest first, so every link stays within a leaf or is launched
-# from a later leaf than the one that captures it.
+# leaf. Here each chain is walked again through its own flops, keeping
+# links inside a leaf or from a later leaf into an earlier one wherever a
+# near flop allows it.
 
 package require json
 
@@ -19,21 +19,12 @@ set handle [open $chain_file]
 set described [dict get [json::json2dict [read $handle]] chains]
 close $handle
 
-# ---- Flops by chain and clock ----------------------------------------------
+# ---- Flops -----------------------------------------------------------------
 
 set by_name [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     dict set by_name [string map {\\ ""} [$inst getName]] $inst
-  }
-}
-
-set chain_clock [dict create]
-set flops [dict create clk {} axil_clk {}]
-foreach chain $described {
-  dict set chain_clock [dict get $chain index] [dict get $chain clock]
-  foreach name [dict get $chain flops] {
-    dict lappend flops [dict get $chain clock] [dict get $by_name $name]
   }
 }
 
@@ -47,112 +38,85 @@ foreach pin [get_pins -quiet [get_fanout -flat -endpoints_only -from [get_ports 
 
 # ---- Order -----------------------------------------------------------------
 
-# Rows of 2.16 um walked from the south, alternately east and west
-proc serpentine_order {insts} {
-  set band  [expr {round(2.16 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set keyed {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-    set row [expr {([$box yMin] + [$box yMax]) / 2 / $band}]
-    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
-  }
-  return [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
-}
-
 # Clock pin arrivals at FF, the corner that binds hold
 set arrival [dict create]
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
   dict set arrival [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_min_rise]
 }
 
-# Leaves are taken latest first in windows of 4 ps, and within a window in
-# nearest-neighbour order, since an order by arrival alone sends links
-# across the die: a trial put 566 repair buffers on the long links. A link
-# inside a window can run from an earlier leaf into a later one by at most
-# the window, which the 10 ps repair margin covers.
-set window 4.0
-set orders [dict create]
-foreach clock {clk axil_clk} {
-  set leaves [dict create]
-  foreach inst [dict get $flops $clock] {
-    set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-    dict lappend leaves [$leaf getName] $inst
-  }
-  set ranked {}
-  dict for {leaf members} $leaves {
-    set total 0.0
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $members {
-      set total [expr {$total + [dict get $arrival $inst]}]
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $members]
-    lappend ranked [list $leaf [expr {$total / $count}] $members [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  }
-  set ranked [lsort -real -decreasing -index 1 $ranked]
+# Each chain keeps its flops and its first flop from the placement stitch,
+# whose links are short, and is walked again from there. The next flop is
+# the nearest among the first 64 not yet taken, in the placement order,
+# whose clock arrives at most 8 ps after the current one's: such a link
+# stays inside a leaf or runs from a later leaf into an earlier one, or
+# into one at most 8 ps later. On the tree database of run 14 (trial B) a
+# direct link had 22 to 28 ps of hold slack at FF plus its skew, so 8 ps
+# leaves the 10 ps repair margin. Where no such flop is left in the
+# window, the walk goes on at the nearest one and that link may need a
+# hold cell. On the same database the placement stitch had 207 links over
+# 8 ps and 12.3 mm of links; this walk has 7 such links and 11.5 mm; the
+# order by leaf arrival in 4 ps windows of run 15 had none, but 41.4 mm,
+# which slowed the detailed route (runs/15, runs/16).
+set lookahead 64
+set tolerance 8.0
 
-  set order {}
-  set here_x 0.0
-  set here_y 0.0
-  while {[llength $ranked]} {
-    set limit [expr {[lindex $ranked 0 1] - $window}]
-    set open  {}
-    while {[llength $ranked] && [lindex $ranked 0 1] >= $limit} {
-      lappend open [lindex $ranked 0]
-      set ranked [lrange $ranked 1 end]
-    }
-    while {[llength $open]} {
-      set best 0
-      set best_distance 1e30
-      for {set position 0} {$position < [llength $open]} {incr position} {
-        set entry    [lindex $open $position]
-        set distance [expr {abs([lindex $entry 3] - $here_x) + abs([lindex $entry 4] - $here_y)}]
-        if {$distance < $best_distance} {
-          set best $position
-          set best_distance $distance
-        }
-      }
-      set entry [lindex $open $best]
-      set open  [lreplace $open $best $best]
-      lappend order {*}[serpentine_order [lindex $entry 2]]
-      set here_x [lindex $entry 3]
-      set here_y [lindex $entry 4]
-    }
-  }
-  dict set orders $clock $order
-  puts "scan_restitch: $clock [llength $order] flops on [dict size $leaves] leaves"
+proc flop_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Each clock's order is cut into its chains in equal parts. A chain must not
-# end on a reset synchronizer's first stage, whose D is asynchronous, so
-# such a flop trades places with the one before it.
+proc local_walk {members arrival lookahead tolerance} {
+  set left  [lrange $members 1 end]
+  set order [list [lindex $members 0]]
+  while {[llength $left]} {
+    set here  [lindex $order end]
+    set limit [expr {[dict get $arrival $here] + $tolerance}]
+    set best -1
+    set best_distance 1e30
+    set best_any -1
+    set best_any_distance 1e30
+    set end [expr {min($lookahead, [llength $left]) - 1}]
+    for {set position 0} {$position <= $end} {incr position} {
+      set candidate [lindex $left $position]
+      set distance  [flop_distance $here $candidate]
+      if {$distance < $best_any_distance} {
+        set best_any $position
+        set best_any_distance $distance
+      }
+      if {[dict get $arrival $candidate] <= $limit && $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      set best $best_any
+    }
+    lappend order [lindex $left $best]
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# A chain must not end on a reset synchronizer's first stage, whose D is
+# asynchronous, so such a flop trades places with the one before it.
 set chains {}
-foreach clock {clk axil_clk} {
-  set indices {}
-  dict for {index owner} $chain_clock {
-    if {$owner eq $clock} {
-      lappend indices $index
+set late_links 0
+foreach chain $described {
+  set members [lmap name [dict get $chain flops] {dict get $by_name $name}]
+  set members [local_walk $members $arrival $lookahead $tolerance]
+  if {[lindex $members end] in $first_stage} {
+    set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+  }
+  foreach launch [lrange $members 0 end-1] capture [lrange $members 1 end] {
+    if {[dict get $arrival $capture] > [dict get $arrival $launch] + $tolerance} {
+      incr late_links
     }
   }
-  set indices [lsort -integer $indices]
-  set order [dict get $orders $clock]
-  set total [llength $order]
-  set count [llength $indices]
-  set part  -1
-  foreach index $indices {
-    incr part
-    set members [lrange $order [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
-    if {[lindex $members end] in $first_stage} {
-      set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
-    }
-    lappend chains [list $index $clock $members]
-  }
+  lappend chains [list [dict get $chain index] [dict get $chain clock] $members]
 }
 set chains [lsort -integer -index 0 $chains]
+puts "scan_restitch: $late_links links captured more than $tolerance ps after their launch"
 
 # ---- Stitch ----------------------------------------------------------------
 
