@@ -25,10 +25,10 @@ KINDS = [
 
 # Buffers are told apart by the names that their tools give them. Yosys names
 # its cells _N_, the resizer's hold repair holdN, the tree builder clkbuf_,
-# clkload and delaybuf_, and the project's post_cts.tcl the other four.
+# clkload and delaybuf_, and the project's post_cts.tcl the other five.
 SYNTHESIS_NAME = re.compile(r"_\d+_$")
 HOLD_NAME = re.compile(r"hold\d+$")
-CLOCK_NAME = re.compile(r"(clkbuf_|clkload|delaybuf_|leafsplit_|gate_delay_|axil_clk_delay_|sram_clkbuf_)")
+CLOCK_NAME = re.compile(r"(clkbuf_|clkload|delaybuf_|leafsplit_|gate_delay_|axil_clk_delay_|sram_clkbuf_|sram_clock_delay_)")
 
 BUFFER_MASTER = re.compile(r"(BUF|HB\d)")
 INVERTER_MASTER = re.compile(r"(INV|CKINV)")

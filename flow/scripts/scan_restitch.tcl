@@ -38,27 +38,65 @@ foreach pin [get_pins -quiet [get_fanout -flat -endpoints_only -from [get_ports 
 
 # ---- Order -----------------------------------------------------------------
 
-# Clock pin arrivals at FF, the corner that binds hold
+# Clock pin arrivals at FF, the corner that binds hold, and for each flop
+# the clock cells above it, leaf first
 set arrival [dict create]
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
   dict set arrival [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_min_rise]
 }
+set node_arrival [dict create]
+set ancestors [dict create]
+foreach inst [dict values $by_name] {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set name [$cell getName]
+    lappend path $name
+    if {![dict exists $node_arrival $name]} {
+      set output [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+      dict set node_arrival $name [get_property [lindex $output 0] arrival_min_rise]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  dict set ancestors $inst $path
+}
 
-# Each chain keeps its flops and its first flop from the placement stitch,
-# whose links are short, and is walked again from there. The next flop is
-# the nearest among the first 64 not yet taken, in the placement order,
-# whose clock arrives at most 8 ps after the current one's: such a link
-# stays inside a leaf or runs from a later leaf into an earlier one, or
-# into one at most 8 ps later. On the tree database of run 14 (trial B) a
-# direct link had 22 to 28 ps of hold slack at FF plus its skew, so 8 ps
-# leaves the 10 ps repair margin. Where no such flop is left in the
-# window, the walk goes on at the nearest one and that link may need a
-# hold cell. On the same database the placement stitch had 207 links over
-# 8 ps and 12.3 mm of links; this walk has 7 such links and 11.5 mm; the
-# order by leaf arrival in 4 ps windows of run 15 had none, but 41.4 mm,
-# which slowed the detailed route (runs/15, runs/16).
-set lookahead 64
-set tolerance 8.0
+# Hold on a QN-to-SI link at FF, less a constant: the launch clock's early
+# arrival after the last clock cell that both flops share, against the
+# capture clock's late arrival after it. The 5% derates make the late
+# arrival 1.05/0.95 of the early one, and the shared part is credited
+# back. On the tree of run 14 (trial B) the links' hold slack at FF was
+# this figure plus 15 to 20 ps for most links, and plus 12 ps or more for
+# nine in ten links between leaves (runs/16).
+proc link_hold {launch capture} {
+  upvar 1 arrival arrival node_arrival node_arrival ancestors ancestors shared shared
+  set key "[lindex [dict get $ancestors $launch] 0] [lindex [dict get $ancestors $capture] 0]"
+  if {![dict exists $shared $key]} {
+    set common_arrival 0.0
+    set capture_path [dict get $ancestors $capture]
+    foreach name [dict get $ancestors $launch] {
+      if {$name in $capture_path} {
+        set common_arrival [dict get $node_arrival $name]
+        break
+      }
+    }
+    dict set shared $key $common_arrival
+  }
+  set common [dict get $shared $key]
+  return [expr {([dict get $arrival $launch] - $common) - 1.05 / 0.95 * ([dict get $arrival $capture] - $common)}]
+}
 
 proc flop_distance {a b} {
   lassign [$a getLocation] ax ay
@@ -66,14 +104,35 @@ proc flop_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc local_walk {members arrival lookahead tolerance} {
+# Each chain keeps its flops and its first flop from the placement stitch,
+# whose links are short, and is walked again from there, among the first
+# 256 flops not yet taken in the placement order:
+#   1. the nearest flop of the same clock leaf within 10 um, since a link
+#      inside a leaf needs no hold cell, however long;
+#   2. else the nearest flop within 10 um whose link figure above is at
+#      least -2 ps, which leaves 10 ps of hold slack for nine links in ten;
+#   3. else the nearest flop, whose link may need a hold cell.
+# Orders of the same placed tree, by link length and by links under
+# -2 ps (runs/16): placement stitch 12.3 mm and 3,323; this walk 17.1 mm
+# and 1,050; every leaf whole, latest first in 4 ps windows (run 15)
+# 41.4 mm and 653, which slowed the detailed route.
+set lookahead 256
+set radius    [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set least     -2.0
+set shared    [dict create]
+
+proc local_walk {members} {
+  upvar 1 arrival arrival node_arrival node_arrival ancestors ancestors shared shared
+  upvar 1 lookahead lookahead radius radius least least
   set left  [lrange $members 1 end]
   set order [list [lindex $members 0]]
   while {[llength $left]} {
-    set here  [lindex $order end]
-    set limit [expr {[dict get $arrival $here] + $tolerance}]
-    set best -1
-    set best_distance 1e30
+    set here [lindex $order end]
+    set leaf [lindex [dict get $ancestors $here] 0]
+    set best_leaf -1
+    set best_leaf_distance 1e30
+    set best_easy -1
+    set best_easy_distance 1e30
     set best_any -1
     set best_any_distance 1e30
     set end [expr {min($lookahead, [llength $left]) - 1}]
@@ -84,14 +143,20 @@ proc local_walk {members arrival lookahead tolerance} {
         set best_any $position
         set best_any_distance $distance
       }
-      if {[dict get $arrival $candidate] <= $limit && $distance < $best_distance} {
-        set best $position
-        set best_distance $distance
+      if {$distance > $radius} {
+        continue
+      }
+      if {[lindex [dict get $ancestors $candidate] 0] eq $leaf} {
+        if {$distance < $best_leaf_distance} {
+          set best_leaf $position
+          set best_leaf_distance $distance
+        }
+      } elseif {$distance < $best_easy_distance && [link_hold $here $candidate] >= $least} {
+        set best_easy $position
+        set best_easy_distance $distance
       }
     }
-    if {$best < 0} {
-      set best $best_any
-    }
+    set best [expr {$best_leaf >= 0 ? $best_leaf : ($best_easy >= 0 ? $best_easy : $best_any)}]
     lappend order [lindex $left $best]
     set left [lreplace $left $best $best]
   }
@@ -104,19 +169,20 @@ set chains {}
 set late_links 0
 foreach chain $described {
   set members [lmap name [dict get $chain flops] {dict get $by_name $name}]
-  set members [local_walk $members $arrival $lookahead $tolerance]
+  set members [local_walk $members]
   if {[lindex $members end] in $first_stage} {
     set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
   }
   foreach launch [lrange $members 0 end-1] capture [lrange $members 1 end] {
-    if {[dict get $arrival $capture] > [dict get $arrival $launch] + $tolerance} {
+    if {[lindex [dict get $ancestors $launch] 0] ne [lindex [dict get $ancestors $capture] 0]
+        && [link_hold $launch $capture] < $least} {
       incr late_links
     }
   }
   lappend chains [list [dict get $chain index] [dict get $chain clock] $members]
 }
 set chains [lsort -integer -index 0 $chains]
-puts "scan_restitch: $late_links links captured more than $tolerance ps after their launch"
+puts "scan_restitch: $late_links links between leaves under $least ps"
 
 # ---- Stitch ----------------------------------------------------------------
 
