@@ -295,7 +295,12 @@ trunk and the repair move, at SS and FF. Its findings are listed below.
        logic, and the order adds about 35 mm of wire.
      - Low
      - Leaves are taken in windows of 4 ps at FF, nearest neighbour
-       within a window.
+       within a window. The windows still put 41.4 mm on the scan links
+       and slowed the detailed route about threefold (run 15), so run 16
+       replaced them with a walk along each chain's placement order that
+       prefers a flop of the same leaf, then a link whose derated hold
+       figure is easy (block specification, section 6).
      - Run 14: the arrival-only order gave 566 repair buffers, 481.8 mm
        of global route and -30 ps of setup at SS; the windows gave 31,
-       434.6 mm and +0.2 ps
+       434.6 mm and +0.2 ps. Run 16: the walk gave 17.0 mm of scan
+       links and 400.9 mm of global route

@@ -501,13 +501,20 @@ scan chains, divided between the two clocks by their flop counts, and no
 chain mixes clocks. The scan ports stand in the RTL with ``scan_out`` tied
 low and ``scan_in`` unused, and a script of the flow swaps and stitches the
 flops, because scan replacement fails on ASAP7. The chains are stitched by
-location at placement and again after the clock tree. There each clock's
-leaves are taken latest first by their mean clock arrival at FF, in windows
-of 4 ps with the nearest leaf next within a window, and the flops of a leaf
-in rows. A link therefore stays within one leaf or runs from a later leaf
-into an earlier one, except by up to 4 ps within a window, so a QN-to-SI
-link needs no hold cell. The chains of a clock are equal parts of its
-order, and none ends on a reset synchronizer's first stage. The SDFH scan flops have
+location at placement and again after the clock tree. There each chain
+keeps its flops and its first flop and is walked again through them, among
+the next 256 flops of its placement order: to the nearest flop of the same
+clock leaf within 10 um, else to the nearest within 10 um whose link keeps
+hold easy, else to the nearest. A link keeps hold easy when the launch
+clock's early arrival after the last clock cell that both flops share,
+less 1.05/0.95 of the capture clock's arrival after it, is at least
+-2 ps at FF; the 5% derates on the unshared clock path, not the arrival
+difference alone, decide whether a link between leaves needs a hold cell.
+A link within one leaf needs none. Taking every leaf whole, latest first,
+removes more hold cells but triples the scan wire (runs 15 and 16). The
+chains keep the placement stitch's lengths, and none ends on a reset
+synchronizer's first stage; such a flop trades places with the one before
+it. The SDFH scan flops have
 only a QN output, so each flop inverts the shifted data, and a chain of odd
 length delivers its input inverted. The flow's constraints leave
 ``scan_en`` free, so shift paths get hold repair, while the sign-off modes

@@ -77,8 +77,8 @@ foreach inst [dict values $by_name] {
 # arrival after the last clock cell that both flops share, against the
 # capture clock's late arrival after it. The 5% derates make the late
 # arrival 1.05/0.95 of the early one, and the shared part is credited
-# back. On the tree of run 14 (trial B) the links' hold slack at FF was
-# this figure plus 15 to 20 ps for most links, and plus 12 ps or more for
+# back. On the tree database of run 16 (trial 1) the hold slack at FF was
+# this figure plus 14 to 23 ps for half the links, and plus 12 ps or more for
 # nine in ten links between leaves (runs/16).
 proc link_hold {launch capture} {
   upvar 1 arrival arrival node_arrival node_arrival ancestors ancestors shared shared
@@ -113,8 +113,8 @@ proc flop_distance {a b} {
 #      least -2 ps, which leaves 10 ps of hold slack for nine links in ten;
 #   3. else the nearest flop, whose link may need a hold cell.
 # Orders of the same placed tree, by link length and by links under
-# -2 ps (runs/16): placement stitch 12.3 mm and 3,323; this walk 17.1 mm
-# and 1,050; every leaf whole, latest first in 4 ps windows (run 15)
+# -2 ps (runs/16): placement stitch 12.3 mm and 3,323; this walk 17.0 mm
+# and 1,061; every leaf whole, latest first in 4 ps windows (run 15)
 # 41.4 mm and 653, which slowed the detailed route.
 set lookahead 256
 set radius    [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
