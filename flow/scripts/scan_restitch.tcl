@@ -188,7 +188,11 @@ puts "scan_restitch: $late_links links between leaves under $least ps"
 
 # The net on the scan_in side of each chain, and the cell input on the
 # scan_out side, are kept from the placement stitch with any port and
-# repair buffers between them and the ports.
+# repair buffers between them and the ports. The walk back from the port
+# stops at a net that has loads besides the scan-out path: a repair buffer
+# on the last flop's output can also drive that flop's logic, and moving
+# its input to the new last flop changed a register's next state in run 17
+# (u_regfile.g_init[7].real_part[13], found by sign-off's equivalence).
 set heads [dict create]
 set tails [dict create]
 foreach chain $described {
@@ -196,14 +200,21 @@ foreach chain $described {
   set first [dict get $by_name [lindex [dict get $chain flops] 0]]
   dict set heads $index [[$first findITerm SI] getNet]
 
-  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set net  [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set tail ""
   for {set depth 0} {$depth < 32} {incr depth} {
+    if {$tail ne "" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      break
+    }
     set driver [[$net getFirstOutput] getInst]
     if {[string match SDFH* [[$driver getMaster] getName]]} {
       break
     }
     set tail [$driver findITerm A]
     set net  [$tail getNet]
+  }
+  if {$tail eq ""} {
+    error "scan_restitch: scan_out\[$index\] has no buffer between it and its last flop"
   }
   dict set tails $index $tail
 }
