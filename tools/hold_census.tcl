@@ -357,7 +357,14 @@ proc extracted_hold {path} {
 puts ""
 puts "hold repair in the logs (ps):"
 puts [format "  %-22s %9s %9s %9s %9s" log endpoints inserted "WNS from" "WNS to"]
+# Since release 1.1 the tree stage repairs no hold, so its log is read only
+# where its database holds hold* instances; a stage that added them must
+# show its repair.
 foreach log {4_1_cts 5_1_grt 5_4_eco} {
+  if {$log eq "4_1_cts" && [dict size $after_tree] == 0} {
+    puts [format "  %-22s %9s" $log "no hold* instances after the tree, no repair read"]
+    continue
+  }
   lassign [hold_repair $logs/$log.log] found inserted first last
   puts [format "  %-22s %9s %9s %9s %9s" $log $found $inserted $first $last]
 }

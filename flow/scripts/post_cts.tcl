@@ -520,6 +520,92 @@ for {set step 0} {$step < 8 && [dict size $sram_targets] > 0} {incr step} {
   estimate_parasitics -placement
 }
 
+# ---- Port registers --------------------------------------------------------
+
+# Sign-off holds the clk registers on port paths within 5% of the period
+# of their mean arrival at every corner. In run 17 the leaf of four of the
+# coefficient port registers stood 115 um from the level-4 buffer that
+# feeds it, whose net also carries leaf copies, and its registers arrived
+# 52.8 ps after the mean at SS. A leaf of port registers that arrives more
+# than 30 ps after the mean of all clk registers at SS, on this estimate,
+# is fed from one level higher, which saves that buffer's delay.
+proc port_register_insts {} {
+  set insts [dict create]
+  set inputs {}
+  set outputs {}
+  # Clocks, resets and scan ports are not port paths of the functional mode.
+  foreach port [all_inputs] {
+    if {![string match {*clk} [get_property $port name]] && ![string match {*rst_n} [get_property $port name]]
+        && ![string match {scan_*} [get_property $port name]]} {
+      lappend inputs $port
+    }
+  }
+  foreach port [all_outputs] {
+    if {![string match {scan_*} [get_property $port name]]} {
+      lappend outputs $port
+    }
+  }
+  foreach pin [get_pins -quiet [get_fanout -flat -endpoints_only -from $inputs]] {
+    if {[get_property $pin name] eq "D"} {
+      dict set insts [[sta::sta_to_db_pin $pin] getInst] 1
+    }
+  }
+  foreach pin [get_pins -quiet [get_fanin -flat -startpoints_only -to $outputs]] {
+    if {[get_property $pin name] eq "CLK"} {
+      dict set insts [[sta::sta_to_db_pin $pin] getInst] 1
+    }
+  }
+  return [dict keys $insts]
+}
+
+proc clk_mean_late {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock==1"] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set port_insts [port_register_insts]
+puts "post_cts: [llength $port_insts] port registers"
+for {set step 0} {$step < 2} {incr step} {
+  set mean  [clk_mean_late]
+  set late  [dict create]
+  foreach inst $port_insts {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [[[$clock_iterm getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $mean + 30.0} {
+      dict set late [$leaf getName] [format %.1f $arrival]
+    }
+  }
+  if {![dict size $late]} {
+    break
+  }
+  dict for {name arrival} $late {
+    set leaf   [$block findInst $name]
+    set feed   [[$leaf findITerm A] getNet]
+    set parent [[$feed getFirstOutput] getInst]
+    if {![string match BUF* [[$parent getMaster] getName]]} {
+      puts "post_cts: port register leaf $name at $arrival ps (mean [format %.1f $mean]), parent [$parent getName] is no buffer, kept"
+      continue
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [[$parent findITerm A] getNet]
+    puts "post_cts: port register leaf $name at $arrival ps (mean [format %.1f $mean] at SS), fed above [$parent getName]"
+  }
+  estimate_parasitics -placement
+}
+
 # ---- Scan chains in arrival order ------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
