@@ -288,7 +288,10 @@ trunk and the repair move, at SS and FF. Its findings are listed below.
        chain file and runs the scan shift simulation on the final
        database. A CI test of the restitch script itself would be a test
        of a build script, which the requirements leave out.
-     - Listed weakness in the README
+     - Listed weakness in the README. Run 17 showed the risk: its
+       restitch moved a repair buffer that also fed a register's logic,
+       which only sign-off's equiv and rtl checks on the routed block
+       found
    * - C6
      - Ordering leaves by arrival alone sends links across the die. A
        link of 143 um adds 24.7 fF to an SDFHx1 output that also drives

@@ -849,6 +849,37 @@ count, and ``BUTTERFLIES`` stays at 1, as chosen from the trial synthesis.
 The outline fixed at RTL freeze holds the routed block of run 10 at 58%
 utilization.
 
+9.4 Counts of the release 1.1 changes
+-------------------------------------
+
+The figures above are release 1.0's. Run 17 routed the release 1.1
+changes (sections 5 and 6) through the ECO; its sign-off failed on a
+restitch fault and a port skew miss, both since changed in the flow, so
+these counts are not yet those of a signed-off block. The same census
+script gives, from synthesis to the final block: 47,565, 47,833, 46,738,
+48,118 (clock tree, 1,360 clock cells, no hold buffers), 50,118 (global
+route, 1,985 hold buffers), 50,118 (routed) and 50,268 standard cells
+(2,132 hold buffers). Logic cells, flip-flops, clock gates and tie cells
+equal run 10's. The hold buffers of the final block by the path they delay,
+against run 10:
+
+==================================================  =====  ======  ======
+Path                                                Plan   Run 10  Run 17
+==================================================  =====  ======  ======
+Scan inputs, from the previous flop of the chain    1,400   3,655     811
+SRAM inputs (estimate, typical-only macro views)    3,000   2,472     348
+Register data inputs, from input ports                  0     718     189
+Register data inputs, from ``axil_clk`` registers       0   1,718     616
+Register data inputs, between ``clk`` registers         0     357     168
+Total                                               4,400   8,920   2,132
+==================================================  =====  ======  ======
+
+The block then holds 50,268 standard cells against the target of about
+52,000, and its hold buffers are under the plan's 4,400. Hold is repaired
+once after global route with the HB delay cells, and the scan chains are
+walked again after the tree so that 5,378 of their 6,861 links stay within
+one clock leaf (runs 16 and 17).
+
 10 Measured figures
 ===================
 

@@ -33,6 +33,9 @@ measured before global and detailed routing.
    14A  global route, chain order   -42.6        see record  -0.5        0        n/a       50629  7488      14
    14B  global route, all changes   -2.8         -3.2        +8.6        0        n/a       49769  7387      14
    15   make signoff, unfinished    n/a          n/a         n/a         0        see rec.  n/a    n/a       15
+   16a  global route, arrival walk  -3.2         -3.2        +9.1        0        n/a       51215  7534      16
+   16b  global route, leaf walk     +2.0         0           +9.2        0        n/a       50118  7422      16
+   17   routed, ECO, sign-off FAIL  +14.2        0           +6.6        0        0         50268  7438      17
    ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

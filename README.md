@@ -73,14 +73,30 @@ The figures above are release 1.0's.
 **Release 1.1 is in progress on main and is not signed off.** Main changes
 the clock structure, the scan order and the hold repair with the RTL
 unchanged (block specification, sections 5 and 6, and the design review,
-section 4). At global route (run 14) the block holds 1,558 hold cells
-against 8,700 and 49,769 standard cells against 56,836. Its first routed
-run from a clean checkout (run 15, runs/15_routed_run.rst) had not ended
-when this was written. Its detailed route converges far more slowly than
-release 1.0's (3,019 violations after 42 minutes of the first
-optimization pass), for a cause not yet found. The committed views are
-still release 1.0's, so `make signoff` on main fails the views' rebuild
-check until they are replaced.
+section 4). Run 17 (runs/17_routed_run.rst) routed these changes through
+the ECO and ran the sign-off command on the result, outside a clean
+checkout. It met every figure of the release 1.1 targets: 2,132 hold
+buffers against 8,920, 50,268 standard cells against 57,062, 7,437.9 um2
+against 7,878.3, 67.18 mW against 67.53 (estimate), hold +6.6 ps and
+setup +14.2 ps, and every project check (`make checks`) passed. Its
+sign-off verdict was SIGNOFF FAIL:
+
+- `equiv` and `rtl` failed on a fault of the tree stage's scan restitch,
+  which moved a repair buffer that also fed a register's own logic. It is
+  fixed on main, and the fixed tree database passes both checks; no routed
+  run has the fix yet.
+- `clocks` failed on pin-to-port skew at SS: 52.8 ps against 50 ps on 4
+  coefficient port registers, whose leaf stood 115 um from its feeding
+  buffer. The tree stage now feeds such a leaf one level higher; on the
+  tree stage's estimate that register went from 69 ps after the clk mean
+  to 0.3 ps before it. No routed run has the change yet.
+- `rebuilt` failed because the committed views are release 1.0's, which
+  stay in `views/` until a routed run of the fixed flow gives new ones, and
+  `record` because the cell area moved, as intended.
+
+`make signoff` on main therefore fails until a routed run of the fixed
+flow has replaced the views. A routed run takes about three and a half
+hours at 12 threads while the ECO routes the whole block again.
 
 **RTL freeze.** The RTL is frozen at commit e523b67. The outline that 53%
 starting utilization gave for it is a die of 187.424 x 116.640 um
@@ -97,7 +113,7 @@ The design is flat, so no flat-timing script is needed.
 | Release | Commit | Release run | What changed |
 |---|---|---|---|
 | 1.0 | a2581be | run 13, SIGNOFF PASS | First signed-off block |
-| 1.1 | not yet | not yet | Scan chains restitched after the tree by clock arrival, SRAM clock pins timed to their launch registers, a shared first clock buffer, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells |
+| 1.1 | not yet | not yet | Scan chains walked again after the tree by clock leaf and derated hold figure, SRAM clock pins timed to their launch registers, a shared first clock buffer, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells (run 17: figures met, sign-off failed, see Status) |
 
 To rebuild release 1.0, check out commit a2581be and run `make signoff`
 with `build/` empty (NUM_CORES=12, about two hours). Its release run is
@@ -130,8 +146,16 @@ Known weaknesses:
   mostly from scan chains stitched by location rather than by clock leaf,
   from paths that cross from `axil_clk` into `clk`, and from the SRAM
   inputs (run 11). Main addresses them for release 1.1 (above).
+- On main, 1,057 scan links cross between clock leaves where the hold
+  check is not easy, since no flop within 10 um allowed an easy link;
+  taking every leaf whole meets that rule but triples the scan wire and
+  slowed the detailed route about threefold (runs 15 and 16). Run 17 has
+  811 hold buffers on scan inputs.
+- On main, the detailed route takes about 90 minutes against release
+  1.0's 55, for a cause not found (run 17).
 - The chains that the tree stage stitches again are checked only on the
-  final database, by `make checks`. CI checks the placement stitch, which
+  final database, by `make checks` and sign-off's equivalence, which found
+  the restitch fault of run 17. CI checks the placement stitch, which
   the tree stage replaces (design review, finding C5).
 - The SRAM macros have typical timing views only, so SRAM paths, the IR
   drop and the power are estimates.
