@@ -446,7 +446,11 @@ delayed until its registers' mean arrival is within 15 ps of the ungated
 mean. Each SRAM clock pin has a buffer of its own, fed from the level of
 the register tree at which the pin arrives within 5 ps of the mean arrival
 at FF of the registers that drive its inputs (the write pins for ``wclk``,
-the read pins for ``rclk``).
+the read pins for ``rclk``). A leaf whose ``clk`` registers lie on
+functional port paths and arrive more than 30 ps after the ``clk`` mean at
+SS, on the tree stage's estimate, is fed one level higher, since sign-off
+holds the port registers within 5% of the period of the mean (run 17 missed
+that by 2.8 ps on the coefficient port's registers).
 
 5.1 Resets
 ----------
