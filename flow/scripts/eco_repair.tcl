@@ -11,12 +11,14 @@
 # inputs at FF; 30 data pins over the 0.32 ns slew limit on one net). This
 # session reads the extracted parasitics for each corner, repairs slew and
 # then setup and hold, places the new and resized cells with every other
-# cell held in place, and routes the block again along its global route.
-# It writes 5_4_eco.odb; a database with nothing to repair is copied
-# unchanged. The database is loaded fresh, never extracted in this session
-# (runs/08).
+# cell held in place, and routes again the nets of the cells that were
+# added or changed; should that route fail, the whole block is routed again
+# along its global route. It writes 5_4_eco.odb; a database with nothing to
+# repair is copied unchanged. The database is loaded fresh, never extracted
+# in this session (runs/08).
 #
 # ECO_REPAIR=0 turns the repair off, so that the stage only reports.
+# ECO_FULL_ROUTE=1 routes the whole block again after the repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -38,8 +40,17 @@ set block  [ord::get_db_block]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+# The block's hold target at FF is +5.9 ps, and sign-off read hold 0.9 ps
+# below the flow's figure after this stage in runs/17. A routed database
+# whose hold is under 7 ps is therefore repaired, not only one with a
+# violation.
+set hold_pass [expr {[info exists ::env(ECO_HOLD_PASS)] ? $::env(ECO_HOLD_PASS) : 7}]
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) eq "1"}]
 
 eco_figures before
+# In the library's time unit (ps), as the margins above
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: worst hold %.2f ps, pass figure %.2f ps" $worst_hold $hold_pass]
 
 proc pass_through {reason} {
   puts "eco: $reason; the routed database passes unchanged"
@@ -49,8 +60,8 @@ proc pass_through {reason} {
   exit
 }
 
-if {$::eco_hold == 0 && $::eco_setup == 0 && $::eco_slew == 0} {
-  pass_through "no hold, setup or slew violation after extraction"
+if {$::eco_hold == 0 && $::eco_setup == 0 && $::eco_slew == 0 && $worst_hold >= $hold_pass} {
+  pass_through "no hold, setup or slew violation after extraction, and hold at or over $hold_pass ps"
 }
 if {!$repair} {
   pass_through "$::eco_hold hold, $::eco_setup setup and $::eco_slew slew violations left unrepaired (ECO_REPAIR is 0)"
@@ -119,28 +130,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Detailed route on a routed database, with only these nets unrouted,
-# stopped with DRT-1231 (a pin without an access point) on nets that had
-# kept their wires: at 30% of the first pass with only the touched nets
-# unrouted, and in the third pass with the nets of every cell beside them
-# unrouted too (trials on the routed database of runs/09). So every signal
-# wire is removed and the whole block is routed again along the global
-# route's guides, which the incremental global route updates for the
-# touched nets. This costs a full detailed route (about 50 minutes at 12
-# threads), and the new wires change slack by a few ps, which the setup and
-# hold margins of the repair above allow for.
-set unrouted 0
-foreach net [$block getNets] {
+proc eco_unroute_net {net} {
   if {[$net isSpecial]} {
-    continue
+    return 0
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# Only the touched nets lose their wires, and the detailed route works on
+# them alone. On the routed database of runs/09 this stopped with DRT-1231
+# (a pin without an access point) on nets that had kept their wires, so the
+# nets of every instance that such a message names lose their wires too,
+# and the route runs again, up to five times. Should it still stop, every
+# signal wire is removed and the whole block is routed again along the
+# global route's guides, which the incremental global route has updated
+# for the touched nets (a full detailed route: 74 minutes at 12 threads in
+# runs/17).
+set unrouted 0
+if {$full_route} {
+  foreach net [$block getNets] {
+    incr unrouted [eco_unroute_net $net]
+  }
+} else {
+  dict for {name net} $touched {
+    incr unrouted [eco_unroute_net $net]
   }
 }
-puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets touched; wires of all $unrouted routed signal nets removed"
+puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets touched; wires of $unrouted routed signal nets removed"
 global_route -end_incremental
 
 # The flow's own detailed route arguments (detail_route.tcl).
@@ -153,28 +174,54 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# Should a pin still find no access point (DRT-1231), the nets of the
-# pins that the log names lose their wires too, and the route runs again.
 set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {log_cmd detailed_route {*}$route_args} message]} {
-    break
-  }
-  set pins {}
+# The pins that DRT-1231 names, in the log and in the error's own text
+proc eco_named_pins {log_file message} {
+  set lines [split $message "\n"]
   if {[file exists $log_file]} {
     set handle [open $log_file]
-    foreach line [split [read $handle] "\n"] {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        lappend pins $pin
-      }
-    }
+    lappend lines {*}[split [read $handle] "\n"]
     close $handle
   }
-  if {$attempt >= 5 || [llength $pins] == 0} {
+  set pins {}
+  foreach line $lines {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+for {set attempt 1} {1} {incr attempt} {
+  set start [clock seconds]
+  if {![catch {log_cmd detailed_route {*}$route_args} message]} {
+    puts "eco: detailed route attempt $attempt ended after [expr {[clock seconds] - $start}] s"
+    break
+  }
+  set pins [eco_named_pins $log_file $message]
+  puts "eco: detailed route attempt $attempt stopped after [expr {[clock seconds] - $start}] s ($message); pins named so far: [llength $pins]"
+  if {[llength $pins] == 0 || $attempt >= 7} {
     error "eco: detailed route stopped ($message), attempt $attempt, pins named: [llength $pins]"
   }
-  foreach pin [lsort -unique $pins] {
+  set removed 0
+  if {$attempt >= 6 && !$full_route} {
+    # The last resort: the whole block is routed again.
+    foreach net [$block getNets] {
+      incr removed [eco_unroute_net $net]
+    }
+    set full_route 1
+    puts "eco: wires of all $removed remaining routed signal nets removed; the whole block is routed again"
+    continue
+  }
+  foreach pin $pins {
     set slash [string last / $pin]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "eco: no port for pin $pin"
+      }
+      incr removed [eco_unroute_net [$bterm getNet]]
+      continue
+    }
     set name  [string range $pin 0 [expr {$slash - 1}]]
     set inst  [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -185,12 +232,12 @@ for {set attempt 1} {1} {incr attempt} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$net ne "NULL"} {
+        incr removed [eco_unroute_net $net]
       }
     }
-    puts "eco: wires of the nets of [$inst getName] removed after DRT-1231"
   }
+  puts "eco: wires of $removed more nets removed after DRT-1231"
 }
 set violations [detailed_route_num_drvs]
 puts "eco: detailed route left $violations violations"
