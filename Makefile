@@ -42,10 +42,13 @@ route:
 	$(ORFS) route
 
 # Slew and hold ECO on the routed database: extraction and figures in one
-# session, the repair from a freshly loaded database in a second, and the
-# figures of its result in a third (flow/scripts/eco_*.tcl). Its result
-# replaces 5_route.odb, from which the final stage starts.
-ECO_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_figures.tcl
+# session, the repair from a freshly loaded database in a second, the
+# figures of its result in a third, setup repair by flavor swaps alone,
+# which needs no route, chosen in a fourth and made by odb in a fifth, and
+# the figures of the swapped database in a sixth (flow/scripts/eco_*).
+# Its result replaces 5_route.odb, from which the final stage starts.
+ECO_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_figures.tcl \
+  flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.py
 
 eco: route
 	$(MAKE) $(RESULTS)/5_4_eco.odb
@@ -57,9 +60,15 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) constraints/i
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) ECO_DB=5_4_eco.odb ECO_SPEF=5_4_eco_after FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+	$(ORFS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+	openroad -no_splash -python -exit flow/scripts/eco_vt_apply.py $(RESULTS)
+	$(ORFS) ECO_DB=5_4_eco_vt.odb ECO_SPEF=5_4_eco_vt_after FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_after
 	test -f $@
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
-	cp $@ $(RESULTS)/5_route.odb
+	test -f $(RESULTS)/5_4_eco_vt.odb
+	cp $(RESULTS)/5_4_eco_vt.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_4_eco_vt.odb $(RESULTS)/5_route.odb
 
 final: eco
 	$(ORFS) finish
