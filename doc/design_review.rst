@@ -307,3 +307,18 @@ trunk and the repair move, at SS and FF. Its findings are listed below.
        of global route and -30 ps of setup at SS; the windows gave 31,
        434.6 mm and +0.2 ps. Run 16: the walk gave 17.0 mm of scan
        links and 400.9 mm of global route
+   * - C7
+     - The ECO of C3 routes the whole block again, 74 minutes in run 17,
+       so a routed run and a release run take about seven hours. The
+       route of only the touched nets moved setup by 6.4 ps on one term
+       accumulate endpoint in run 19 (+5.8 ps on the repair's estimate,
+       -0.6 ps extracted), which the ECO then left unrepaired.
+     - Medium
+     - The ECO keeps every untouched wire and routes the touched nets
+       (49.6 minutes in run 19, no DRT-1231 stop; a stop removes the
+       named pins' nets too, and after five stops the whole block is
+       routed). A last session repairs setup on the extracted result by
+       swaps to a faster flavor of the same cell, made by odb without a
+       route. The pass-through also needs hold of 7 ps or more.
+     - Run 19: one cell swapped, setup +5.5 ps and hold +6.4 ps at
+       sign-off; run 20 through ``make``
