@@ -853,53 +853,69 @@ count, and ``BUTTERFLIES`` stays at 1, as chosen from the trial synthesis.
 The outline fixed at RTL freeze holds the routed block of run 10 at 58%
 utilization.
 
-9.4 Counts of the release 1.1 changes
--------------------------------------
+9.4 Counts of release 1.1
+-------------------------
 
-The figures above are release 1.0's. Run 17 routed the release 1.1
-changes (sections 5 and 6) through the ECO; its sign-off failed on a
-restitch fault and a port skew miss, both since changed in the flow, so
-these counts are not yet those of a signed-off block. The same census
-script gives, from synthesis to the final block: 47,565, 47,833, 46,738,
-48,118 (clock tree, 1,360 clock cells, no hold buffers), 50,118 (global
-route, 1,985 hold buffers), 50,118 (routed) and 50,268 standard cells
-(2,132 hold buffers). Logic cells, flip-flops, clock gates and tie cells
-equal run 10's. The hold buffers of the final block by the path they delay,
-against run 10:
+The figures above are release 1.0's. Release 1.1 changes the clock tree,
+the scan order and the hold repair (sections 5 and 6) with the RTL
+unchanged. The counts of run 19, the routed run whose views the release
+run (run 20) rebuilt, by stage:
+
+===========================  =========  =========  =========  ======  ======  ======  ======
+Kind                         Synthesis  Floorplan  Placement  Clock   Global  Routed  Final
+                                                              tree    route
+===========================  =========  =========  =========  ======  ======  ======  ======
+Logic cells                     37,156     37,156     37,156  37,156  37,156  37,156  37,156
+Synthesis buffers                3,434      3,434          0       0       0       0       0
+Flip-flops                       6,869      6,869      6,869   6,869   6,869   6,869   6,869
+Clock gates                        104        104        104     104     104     104     104
+Tie cells                            2        270        262     262     262     262     262
+Clock buffers and inverters          0          0          0   1,360   1,360   1,360   1,360
+Port and repair buffers              0          0      2,347   2,370   2,389   2,389   2,392
+Hold buffers                         0          0          0       0   1,950   1,950   2,148
+Standard cells                  47,565     47,833     46,738  48,121  50,090  50,090  50,291
+===========================  =========  =========  =========  ======  ======  ======  ======
+
+The tree adds no hold buffers; hold is repaired once after global route
+with the HB delay cells (1,950) and again in the ECO (198). The hold
+buffers of the final block by the path they delay, against run 10 and the
+plan:
 
 ==================================================  =====  ======  ======
-Path                                                Plan   Run 10  Run 17
+Path                                                Plan   Run 10  Run 19
 ==================================================  =====  ======  ======
-Scan inputs, from the previous flop of the chain    1,400   3,655     811
-SRAM inputs (estimate, typical-only macro views)    3,000   2,472     348
-Register data inputs, from input ports                  0     718     189
-Register data inputs, from ``axil_clk`` registers       0   1,718     616
-Register data inputs, between ``clk`` registers         0     357     168
-Total                                               4,400   8,920   2,132
+Scan inputs, from the previous flop of the chain    1,400   3,655     818
+SRAM inputs (estimate, typical-only macro views)    3,000   2,472     426
+Register data inputs, from input ports                  0     718     188
+Register data inputs, from ``axil_clk`` registers       0   1,718     617
+Register data inputs, between ``clk`` registers         0     357      99
+Total                                               4,400   8,920   2,148
 ==================================================  =====  ======  ======
 
-The block then holds 50,268 standard cells against the target of about
-52,000, and its hold buffers are under the plan's 4,400. Hold is repaired
-once after global route with the HB delay cells, and the scan chains are
-walked again after the tree so that 5,378 of their 6,861 links stay within
-one clock leaf (runs 16 and 17).
+By hold class of ``tools/hold_census.tcl``, which counts each buffer by
+the pins that it drives, the 2,148 serve SRAM inputs 262, register data
+inputs 328, scan inputs 805 and other logic 753. The block holds 50,291
+standard cells against the target of about 52,000, and its hold buffers
+are under the plan's 4,400. The scan chains are walked again after the tree
+so that 5,376 of their 6,861 links between flops stay within one clock leaf,
+and none of those links has a hold buffer (runs 19 and 20).
 
 10 Measured figures
 ===================
 
-The figures of the release run (run 12, a clean build from the RTL to
-sign-off) are listed below against the targets. The run table in runs/
-gives the figures of every run.
+The figures of the release run of release 1.1 (run 20, a clean build from
+the RTL to sign-off) are listed below against the targets, with release
+1.0's (run 12). The run table in runs/ gives the figures of every run.
 
-======================================  ====================  ===========================
-Quantity                                Target or estimate    Run 12
-======================================  ====================  ===========================
-Standard cells as placed                52,000                57,062
-Cell area                               6,700 um²             7,878 um²
-Die                                     21,862 um² at most    187.424 x 116.640 um
-Block pair, one butterfly unit          5,700 cycles at most  5,512 cycles
-Setup WNS at SS                         0 ps or better        +8.8 ps
-Hold WNS at SS and FF                   0 ps or better        +15.5 ps SS, +5.9 ps FF
-Static IR drop per rail                 Within 2%             1.27% (estimate)
-SLVT share of cells                     At most 28%           7.1%
-======================================  ====================  ===========================
+======================================  ====================  ========================  ========================
+Quantity                                Target or estimate    Run 12 (release 1.0)      Run 20 (release 1.1)
+======================================  ====================  ========================  ========================
+Standard cells as placed                52,000                57,062                    50,291
+Cell area                               6,700 um²             7,878 um²                 7,440 um²
+Die                                     21,862 um² at most    187.424 x 116.640 um      187.424 x 116.640 um
+Block pair, one butterfly unit          5,700 cycles at most  5,512 cycles              5,512 cycles
+Setup WNS at SS                         0 ps or better        +8.8 ps                   +5.5 ps
+Hold WNS at SS and FF                   0 ps or better        +15.5 ps SS, +5.9 ps FF   +24.3 ps SS, +6.4 ps FF
+Static IR drop per rail                 Within 2%             1.27% (estimate)          1.27% (estimate)
+SLVT share of cells                     At most 28%           7.1%                      8.0%
+======================================  ====================  ========================  ========================

@@ -7,9 +7,10 @@ Ilmenite-IMDC integration notes
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
 by the top level like a macro. These notes and the committed views describe
-release 1.0 (commit a2581be, release run 13). The clock and hold repair
-changes on main after it have not been signed off, and their figures will
-replace those below when they are. The views below are written from the final
+release 1.1 (commit a482d0f, release run 20). Release 1.0 (commit a2581be,
+release run 13) had the same ports and outline; where its figures differ
+and a top built against its views must check again, this is said below.
+The views below are written from the final
 database by ``make views``, which ``make signoff`` runs ahead of the sign-off
 command. The Liberty views, the abstract and the hand-off constraints are
 also committed in ``views/``, each with a first line that names its
@@ -56,8 +57,12 @@ model takes the slow clock-to-output and hides hold misses at the top. The
 models describe the functional mode with ``scan_en`` low. They are written
 with ideal input drive, so the top's own driver is added once, and with no
 source latency, so the block's clock insertion delay is inside the arcs.
-For example, ``coef_valid`` leaves 465 ps after ``clk`` in the SS model and
-291 ps after it in the FF model at the smallest load. The SRAM macros have
+For example, ``coef_valid`` leaves 411 ps after ``clk`` in the SS model and
+246 ps after it in the FF model at the smallest load. In release 1.0 it left
+465 and 291 ps after ``clk``: release 1.1 clocks the coefficient port's
+registers earlier (block specification, section 5), so a top that met hold
+on the paths from the block's outputs with release 1.0's models must time
+them again with these. The SRAM macros have
 typical timing views only and are derated by 10% inside the block, so every
 arc through an SRAM is an estimate.
 
@@ -120,32 +125,38 @@ boundary paths balanced.
      - ``clk``
      - ``axil_clk``
    * - SS
-     - 303 ps
-     - 300 ps
+     - 299 ps
+     - 318 ps
    * - TT
-     - 228 ps
-     - 220 ps
+     - 226 ps
+     - 233 ps
    * - FF
-     - 187 ps
-     - 174 ps
+     - 186 ps
+     - 185 ps
+
+In release 1.0 the arrivals were 303, 228 and 187 ps for ``clk`` and 300,
+220 and 174 ps for ``axil_clk``: release 1.1 launches ``axil_clk`` after
+``clk`` where setup allows (block specification, section 5).
 
 2.1 Hold margin
 ---------------
 
-Hold inside the block measures +5.9 ps past the 8 ps hold uncertainty at
-FF, +10.6 ps at TT and +15.5 ps at SS in the sign-off run. The worst
-endpoint at FF is a data input of the reference bank 1 SRAM
-(``u_ref_bank1``, ``wdata_in[29]``). The SRAM's typical-only view gives
-50 ps of hold at every corner, so that figure is an estimate.
+Hold inside the block measures +6.4 ps past the 8 ps hold uncertainty at
+FF, +15.0 ps at TT and +24.3 ps at SS in the sign-off run. The worst
+endpoint at every corner is the register that samples the ``ref_tdata[49]``
+input, ``u_capture.ref_write_data[49]``, timed with the input's minimum
+external delay of 0 ps against the mean clock arrival (section 5). A top
+that drives ``ref_tdata`` with less delay than that, counted from the
+block's clock pin, must add it. Release 1.0's worst endpoint at FF was an
+SRAM data input at +5.9 ps.
 
-The flow repairs hold to 10 ps past the uncertainty after the clock tree
-and after global routing, and to 8 ps in the ECO on the extracted routed
-block. These margins cover the change of the wires after each repair. The
-full route that follows the ECO took the worst endpoint from +8.0 ps on the
-ECO's parasitics to +5.9 ps (run 11). The top times the block through its
-Liberty views, so the block's internal register paths are not timed again
-at the top. The hold checks at the block's input pins are part of the
-views.
+The flow repairs hold to 10 ps past the uncertainty after global routing,
+and again to 10 ps in the ECO on the extracted routed block, which repairs
+whenever hold after the route is under 7 ps. The route of the nets that
+the ECO touched left +9.7 ps on the flow's figures, and sign-off read
++6.4 ps (run 19). The top times the block through its Liberty views, so
+the block's internal register paths are not timed again at the top. The
+hold checks at the block's input pins are part of the views.
 
 3 Placement and routing
 =======================
