@@ -35,8 +35,14 @@ set_timing_derate -cell_delay -late  1.10 $macro_cells
 # ---- Drive and load --------------------------------------------------------
 
 # Each port is driven by a medium buffer of the top and sees about 30 um of
-# top-level wire plus one pin.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# top-level wire plus one pin. The hand-off timing views leave the driver
+# out (ideal_input_drive, set in imdc_views.sdc): write_timing_model counts
+# an input's driving cell into every arc of the view, the clock ports' too,
+# and the top adds its own driver on top of that. OpenSTA has no command
+# that takes a driving cell back, and set_drive does not replace it.
+if {![info exists ideal_input_drive] || !$ideal_input_drive} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

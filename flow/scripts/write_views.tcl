@@ -36,6 +36,21 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 
+# The view must be written with ideal input drive: a driving cell left on an
+# input, the clock ports' above all, is counted into every arc of the view
+# and again by the top's own driver. An undriven port has no transition.
+set driven {}
+foreach port [get_ports -filter "direction == input"] {
+  set slew [get_property $port slew_max]
+  if {$slew eq "" || $slew != 0} {
+    lappend driven "[get_full_name $port] ($slew ps)"
+  }
+}
+if {[llength $driven] > 0} {
+  error "write_views: [llength $driven] input ports have a transition, so a driving cell is set: [lrange $driven 0 4]"
+}
+puts "write_views: every input port has ideal drive"
+
 # The view carries the block's own insertion delay, not a source latency.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name imdc_$label -cell_name imdc \
