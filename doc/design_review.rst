@@ -322,3 +322,38 @@ trunk and the repair move, at SS and FF. Its findings are listed below.
        route. The pass-through also needs hold of 7 ps or more.
      - Run 19: one cell swapped, setup +5.5 ps and hold +6.4 ps at
        sign-off; run 20 through ``make``
+
+5 Faults found in the released views
+====================================
+
+The hand-off views of release 1.1 were checked again against the way
+``write_timing_model`` treats the constraints that it is given. The fault
+found is listed below in the same form as section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C8
+     - The view constraints took the BUFx4 input driver of the common
+       constraints back with ``set_drive 0``, but OpenSTA keeps a driving
+       cell over a drive resistance. On run 20's database the ``clk`` pin
+       then had an 18 ps transition and 4.7 ps of driver delay at SS, and
+       ``write_timing_model`` counted both into every arc. Release 1.1's
+       models gave clock-to-output from ``clk`` 10.4 ps (SS) and 4.9 ps
+       (FF) later than with ideal drive, so a top reads hold on the paths
+       from the block's outputs that much better than it is, and adds its
+       own driver a second time. Release 1.0's models had the same fault.
+     - High
+     - The common constraints set the driving cell only when
+       ``ideal_input_drive`` is unset, and the view constraints set it.
+       The view script stops when any input port has a transition. The
+       integration notes give the change of every arc type.
+     - Views of run 20's database with the old constraints: the script
+       stopped on 211 ports (``clk`` at 18.0 ps at SS); with the new ones
+       it passed. Release run 21 rebuilds the views.

@@ -702,7 +702,9 @@ reserve for area.
 Each input is driven by BUFx4_ASAP7_75t_L and each output drives 5 fF. A
 BUFx4 is a medium buffer of the kind the top places at a block boundary.
 The load stands for about 30 um of top-level wire on the upper layers
-(0.147 fF/um on M7, 4.4 fF) plus one input pin (about 0.5 fF).
+(0.147 fF/um on M7, 4.4 fF) plus one input pin (about 0.5 fF). The
+hand-off timing models are written without the input driver, because the
+top counts its own (integration notes, section 1).
 
 9 Size
 ======
@@ -905,7 +907,9 @@ and none of those links has a hold buffer (runs 19 and 20).
 
 The figures of the release run of release 1.1 (run 20, a clean build from
 the RTL to sign-off) are listed below against the targets, with release
-1.0's (run 12). The run table in runs/ gives the figures of every run.
+1.0's (run 12). The release run of release 1.1.1 (run 21), which changes
+only the timing models, rebuilt the same layout with the same figures. The
+run table in runs/ gives the figures of every run.
 
 ======================================  ====================  ========================  ========================
 Quantity                                Target or estimate    Run 12 (release 1.0)      Run 20 (release 1.1)

@@ -7,9 +7,13 @@ Ilmenite-IMDC integration notes
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
 by the top level like a macro. These notes and the committed views describe
-release 1.1 (commit a482d0f, release run 20). Release 1.0 (commit a2581be,
-release run 13) had the same ports and outline; where its figures differ
-and a top built against its views must check again, this is said below.
+release 1.1.1 (commit 9accb75, release run 21). Its layout, netlist,
+abstract and hand-off constraints are those of release 1.1 (commit a482d0f,
+release run 20); its timing models are written again without the input
+driver that release 1.1's models counted into every arc (below). Release
+1.0 (commit a2581be, release run 13) had the same ports and outline; where
+the figures of 1.0 or 1.1 differ and a top built against their views must
+check again, this is said below.
 The views below are written from the final
 database by ``make views``, which ``make signoff`` runs ahead of the sign-off
 command. The Liberty views, the abstract and the hand-off constraints are
@@ -55,16 +59,35 @@ Each timing model is written by ``write_timing_model`` in a session that
 has only its own corner loaded, because with both corners loaded the fast
 model takes the slow clock-to-output and hides hold misses at the top. The
 models describe the functional mode with ``scan_en`` low. They are written
-with ideal input drive, so the top's own driver is added once, and with no
-source latency, so the block's clock insertion delay is inside the arcs.
-For example, ``coef_valid`` leaves 411 ps after ``clk`` in the SS model and
-246 ps after it in the FF model at the smallest load. In release 1.0 it left
-465 and 291 ps after ``clk``: release 1.1 clocks the coefficient port's
-registers earlier (block specification, section 5), so a top that met hold
-on the paths from the block's outputs with release 1.0's models must time
-them again with these. The SRAM macros have
-typical timing views only and are derated by 10% inside the block, so every
-arc through an SRAM is an estimate.
+with no source latency, so the block's clock insertion delay is inside the
+arcs, and with ideal input drive: the view constraints set no driving cell
+on any input, and the view script stops if an input port still has a
+transition. The top's own driver is so counted once, by the top. For
+example, ``coef_valid`` leaves 401 ps after ``clk`` in the SS model and
+241 ps after it in the FF model at the smallest load.
+
+The models of releases 1.0 and 1.1 counted the sign-off constraints' BUFx4
+input driver into every arc. Their view constraints meant to remove it with
+``set_drive 0``, which OpenSTA does not apply over a driving cell (design
+review, finding C8). Against release 1.1.1's models of the same layout,
+release 1.1's gave every clock-to-output from ``clk`` 10.4 ps later at SS
+and 4.9 ps later at FF, from ``axil_clk`` 4.5 and 2.3 ps later, and hold
+constraints on the ``clk`` inputs up to 7.5 ps (SS) and 3.3 ps (FF) larger
+(``coef_valid`` at 411 and 246 ps). Release 1.0's models gave ``coef_valid``
+at 465 and 291 ps, with the driver counted and the coefficient port's
+registers clocked later (block specification, section 5). A top that met
+hold on the paths from the block's outputs with the models of 1.0 or 1.1
+must time them again with these.
+
+The models' constraints are scalars and their clock-to-output tables are
+indexed by the output load only, so they take the clock pins' edges as
+ideal. On run 20's database, the transition of the BUFx4 driver at ``clk``
+(17 to 18 ps at SS, 10 ps at FF) delays the block's first clock buffer by 4.0 ps
+at SS and 1.8 ps at FF against an ideal edge. A top whose clock edges at
+the block's pins are that slow sees the block's registers clocked that much
+later than the models say, which takes as much from hold at the block's
+inputs. The SRAM macros have typical timing views only and are derated by
+10% inside the block, so every arc through an SRAM is an estimate.
 
 The abstract blocks M1 to M6 over the whole outline and gives M7, M8 and M9
 as drawn. It keeps the reserved M7 tracks free (section 3). It carries no
@@ -112,7 +135,9 @@ In scan shift both clocks run at 10 ns with aligned edges. In the
 functional mode ``scan_en`` must be held low.
 
 The mean clock arrival at the block's registers, from the clock pins, is
-given below from the sign-off run. The Liberty models contain these
+given below from the sign-off run, whose constraints drive each clock pin
+with a BUFx4 (in an OpenSTA session on run 20's database, that driver puts
+4.7 ps of delay at the ``clk`` pin at SS). The Liberty models contain these
 insertion delays in their arcs, so the top's tree should reach the block's
 clock pins about this much earlier than its own registers to keep the
 boundary paths balanced.

@@ -160,7 +160,7 @@ Census
 ``tools/hold_census.tcl`` places 1,950 of the hold cells at global route
 and 198 in the ECO, all HB4xp67 (the ECO's hold repair reported 143
 insertions; the census counts the new hold cells by name, and the
-difference was not traced). By sink class: SRAM 262, register data
+difference was not traced in this run, see runs/21). By sink class: SRAM 262, register data
 328, scan 805, other logic 753. Of the 6,869 scan links, 5,376 join flops
 on one leaf and none of them has a hold buffer; 750 of the 1,080 links
 between leaves under different clock gates have one. The 454 register data

@@ -39,6 +39,7 @@ measured before global and detailed routing.
    18   global route, both fixes    -5.9         see record  +8.2        0        n/a       n/a    n/a       18
    19   routed, ECO, sign-off run   +5.5         0           +6.4        0        0         50291  7440      19
    20   release run, PASS           +5.5         0           +6.4        0        0         50291  7440      20
+   21   release run 1.1.1, PASS     +5.5         0           +6.4        0        0         50291  7440      21
    ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

@@ -13,40 +13,40 @@ level `imdc`, with six SRAM macros.
 
 ![Routed imdc](runs/routed_19.png)
 
-The routed block of run 19, which the release run of release 1.1 (run 20)
-rebuilt: reference banks in the north-west corner, observation banks in
+The routed block of run 19, which the release runs of releases 1.1 and
+1.1.1 (runs 20 and 21) rebuilt: reference banks in the north-west corner, observation banks in
 the south-west corner, the averaging banks in the east half.
 
 ## Targets and results
 
-Each figure comes from run 20 (runs/20_release_run.rst) unless another run
-is named. Run 20 is `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit a482d0f: RTL to GDS with the ECO, the hand-off views,
+Each figure comes from run 21 (runs/21_release_run.rst) unless another run
+is named. Run 21 is `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 9accb75: RTL to GDS with the ECO, the hand-off views,
 the sign-off command in both modes at SS, TT and FF, and the project's own
-checks, in 190 minutes at 12 threads. Its figures equal those of run 19,
-the routed run that gave the committed views. Its `lock` check was not
-applicable, since no locked limits lay beside the clone; run 19 passed it
-with the same files.
+checks, in 164 minutes at 12 threads. Its figures equal those of
+run 20, the release run of release 1.1, and of run 19, the routed run that
+gave the committed abstract and hand-off constraints.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +5.5 ps | 20 |
-| Hold, SS and FF | >= 0 | +6.4 ps at FF, +24.3 ps at SS, +15.0 ps at TT | 20 |
-| Data pin slew | at most 0.32 ns | 0.256 ns at SS | 20 |
-| Clock slew at registers (TT) | at most 60 ps | 49.9 ps | 20 |
-| Block pair, one butterfly unit | at most 5,700 cycles | 5,512 cycles | 20 (testbench workload) |
-| Die area, outline frozen at RTL freeze | at most 21,862 um2 | 187.424 x 116.640 um = 21,861.1 um2 | 20 |
-| Standard cells as placed | about 52,000 | 50,291 routed (44,129 without buffers and ties) | 20 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +5.5 ps | 21 |
+| Hold, SS and FF | >= 0 | +6.4 ps at FF, +24.3 ps at SS, +15.0 ps at TT | 21 |
+| Data pin slew | at most 0.32 ns | 0.256 ns at SS | 21 |
+| Clock slew at registers (TT) | at most 60 ps | 49.9 ps | 21 |
+| Block pair, one butterfly unit | at most 5,700 cycles | 5,512 cycles | 21 (testbench workload) |
+| Die area, outline frozen at RTL freeze | at most 21,862 um2 | 187.424 x 116.640 um = 21,861.1 um2 | 21 |
+| Standard cells as placed | about 52,000 | 50,291 routed (44,129 without buffers and ties) | 21 |
 | Outline | 1.6:1 at 53% | core 1.630:1, 53.06% at the floorplan | 05 |
-| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 20 |
-| SLVT share | at most 28% of cells | 8.0% | 20 |
-| Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 judged DRC markers, 0 opens and shorts | 20 |
-| Static IR drop | within 2% per rail | 1.25% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 20 |
-| Power on the workload | | 67.17 mW (estimate, as above) | 20 |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 28 of 30 and 19 of 20 (survivors' reasons in tb/plan.rst) | 20 |
+| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 21 |
+| SLVT share | at most 28% of cells | 8.0% | 21 |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 judged DRC markers, 0 opens and shorts | 21 |
+| Static IR drop | within 2% per rail | 1.25% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 21 |
+| Power on the workload | | 67.17 mW (estimate, as above) | 21 |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 28 of 30 and 19 of 20 (survivors' reasons in tb/plan.rst) | 21 |
 
 Release 1.1 recovers hold buffers, area and power with the RTL unchanged.
-Its own targets, against release 1.0:
+Its own targets, against release 1.0, are listed below. Release 1.1.1 has
+the same layout and figures (run 21).
 
 | Figure | Release 1.0 (run 13) | Release 1.1 (run 20) | Target |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Its own targets, against release 1.0:
 | Setup at SS | +8.8 ps | +5.5 ps | at least 0 |
 | Every check | SIGNOFF PASS | SIGNOFF PASS | PASS |
 
-Setup and hold at every corner and mode of run 20 are listed below with
+Setup and hold at every corner and mode of run 21 are listed below with
 the worst path of each. The shift mode runs both clocks at 10 ns.
 
 | Mode | Corner | Setup (ps) | Worst setup path | Hold (ps) | Worst hold path |
@@ -80,12 +80,16 @@ hardened sub-block, and no fault is planted.
 
 ## Status
 
-**Release 1.1 is signed off and is the current release.** Run 20 gave
-SIGNOFF PASS at `imdc` at commit a482d0f, with every applicable check of
-the sign-off command passed in both modes at every corner (its `lock`
-check found no limits to compare; run 19 passed it), the rebuilt views
-equal to the committed ones, and every project check passed. The figures above are
-release 1.1's.
+**Release 1.1.1 is signed off and is the current release.** Run 21 gave
+SIGNOFF PASS at `imdc` at commit 9accb75, with every applicable check of
+the sign-off command passed in both modes at every corner, the rebuilt
+views equal to the committed ones, and every project check passed. The
+figures above are release 1.1.1's. Its layout is release 1.1's. Its timing
+models are written without the input driver, which the models of releases
+1.0 and 1.1 counted into every arc, so their clock-to-output from `clk`
+was 10.4 ps too late at SS and 4.9 ps at FF (integration notes, section 1,
+and design review, finding C8). A top built on the models of 1.0 or 1.1
+must time the paths from the block's outputs again.
 
 Release 1.1 changes the clock structure, the scan order, the hold repair
 and the ECO stage with the RTL unchanged (block specification, sections 5
@@ -123,10 +127,13 @@ The design is flat, so no flat-timing script is needed.
 |---|---|---|---|
 | 1.0 | a2581be | run 13, SIGNOFF PASS | First signed-off block |
 | 1.1 | a482d0f | run 20, SIGNOFF PASS | Scan chains walked again after the tree by clock leaf and derated hold figure, SRAM clock pins timed to their launch registers, a shared first clock buffer, late port register leaves fed higher, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells, an ECO that routes only the touched nets and ends with flavor swaps. 2,148 hold buffers, 50,291 cells, 7,440.2 um2, 67.17 mW |
+| 1.1.1 | 9accb75 | run 21, SIGNOFF PASS | Timing models written with ideal input drive, so the top counts its own driver once; the view script stops on any input with a transition. Layout, abstract and hand-off SDCs as 1.1 |
 
 To rebuild a release, check out its commit and run `make signoff` with
-`build/` empty (NUM_CORES=12). Release 1.1 (commit a482d0f) takes about
-three hours and ten minutes; its release run is run 20 (runs/20_release_run.rst). Release 1.0
+`build/` empty (NUM_CORES=12). Release 1.1.1 (commit 9accb75) takes about
+two hours and 45 minutes; its release run is run 21 (runs/21_release_run.rst). Release
+1.1 (commit a482d0f) takes about three hours and ten minutes; its release
+run is run 20 (runs/20_release_run.rst). Release 1.0
 (commit a2581be) takes about two hours; its release run is run 13
 (runs/13_release_run.rst). Each release run is `make signoff` from a clean
 checkout of its commit, which gave SIGNOFF PASS with the views rebuilt and
@@ -175,6 +182,14 @@ Known weaknesses:
   finding C5).
 - The SRAM macros have typical timing views only, so SRAM paths, the IR
   drop and the power are estimates.
+- The timing models take the clock pins' edges as ideal. A top whose edges
+  at the pins are as slow as a BUFx4's (17 ps at SS, 10 ps at FF) clocks
+  the block's registers about 4.0 ps (SS) and 1.8 ps (FF) later than the
+  models say, which takes as much from hold at the block's inputs
+  (integration notes, section 1).
+- The hand-off SDCs list the two SRAM derates in an order that follows the
+  thread count: at 4 threads it came out swapped, so `rebuilt` holds only
+  at NUM_CORES=12 (views of run 20's database, runs/21_release_run.rst).
 - Hold at FF is +6.4 ps, below the 10 ps to which the flow repairs it
   (integration notes, section 2.1).
 - The abstract carries no SYMMETRY statement, so the orientations that the
