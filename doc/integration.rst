@@ -62,7 +62,7 @@ models describe the functional mode with ``scan_en`` low. They are written
 with no source latency, so the block's clock insertion delay is inside the
 arcs, and with ideal input drive: the view constraints set no driving cell
 on any input, and the view script stops if an input port still has a
-transition. The top's own driver is so counted once, by the top. For
+transition, so the top's own driver is counted once, by the top. For
 example, ``coef_valid`` leaves 401 ps after ``clk`` in the SS model and
 241 ps after it in the FF model at the smallest load.
 
@@ -81,9 +81,9 @@ must time them again with these.
 
 The models' constraints are scalars and their clock-to-output tables are
 indexed by the output load only, so they take the clock pins' edges as
-ideal. On run 20's database, the transition of the BUFx4 driver at ``clk``
-(17 to 18 ps at SS, 10 ps at FF) delays the block's first clock buffer by 4.0 ps
-at SS and 1.8 ps at FF against an ideal edge. A top whose clock edges at
+ideal. On run 20's database, the transition of the BUFx4 driver at
+``clk`` (17 to 18 ps at SS, 10 ps at FF) delays the block's first clock
+buffer by 4.0 ps at SS and 1.8 ps at FF against an ideal edge. A top whose clock edges at
 the block's pins are that slow sees the block's registers clocked that much
 later than the models say, which takes as much from hold at the block's
 inputs. The SRAM macros have typical timing views only and are derated by
