@@ -327,8 +327,8 @@ trunk and the repair move, at SS and FF. Its findings are listed below.
 ====================================
 
 The hand-off views of release 1.1 were checked again against the way
-``write_timing_model`` treats the constraints that it is given. The fault
-found is listed below in the same form as section 4.
+``write_timing_model`` treats the constraints that it is given. The faults
+found are listed below in the same form as section 4.
 
 .. list-table::
    :header-rows: 1
@@ -356,4 +356,19 @@ found is listed below in the same form as section 4.
        integration notes give the change of every arc type.
      - Views of run 20's database with the old constraints: the script
        stopped on 211 ports (``clk`` at 18.0 ps at SS); with the new ones
-       it passed. Release run 21 rebuilds the views.
+       it passed. Release run 21 rebuilt the views equal to the committed
+       ones.
+   * - C9
+     - ``write_timing_model`` writes its arcs without the session's derates
+       and clock uncertainty. A top that reads the models without derating
+       their arcs sees up to 13.7 ps (FF) and 23.9 ps (SS) more hold slack
+       at the block's outputs than the block's own timing gives, and a top
+       never derates the models' setup and hold constraints, which leave
+       out up to 14.1 ps (FF) and 24.5 ps (SS) of hold at the inputs
+       (``s_axil_bready``).
+     - Medium
+     - Not fixed in the models. The integration notes give the loss at
+       each corner and what the top must add. Writing the constraint arcs
+       with the block's derates folded in would remove the input part.
+     - ``tools/view_derate_share.tcl`` on the final database of run 21,
+       every port at SS and FF

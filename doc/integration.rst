@@ -89,6 +89,41 @@ later than the models say, which takes as much from hold at the block's
 inputs. The SRAM macros have typical timing views only and are derated by
 10% inside the block, so every arc through an SRAM is an estimate.
 
+The models carry neither the block's derates (5%, and 10% on the SRAMs)
+nor its clock uncertainty, because ``write_timing_model`` writes its arcs
+without them. The FF model's hold constraint at ``ref_tdata[49]``,
+142.3 ps, equals that of the block timed with neither. The top applies its
+own uncertainty to the paths through the block's pins. A top that derates
+the models' delay arcs by 5% gets the block's own derated clock-to-output
+(``coef_valid`` at FF: 235.3 ps times 0.95 is 223.6 ps, the block's figure
+with its derates). A top does not derate the setup and hold constraints
+of the inputs, so it must add the block's share to them as margin. The
+table below gives the slack that the derates take from the block's ports,
+worst over every port, from ``tools/view_derate_share.tcl`` on the final
+database of run 21. The worst input is ``s_axil_bready`` and the worst
+output ``s_axil_wready``. The output figures apply only to a top that does
+not derate the models' arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Input hold
+     - Input setup
+     - Output hold
+     - Output setup
+   * - SS
+     - 24.5 ps
+     - 27.5 ps
+     - 23.9 ps
+     - 25.1 ps
+   * - FF
+     - 14.1 ps
+     - 15.2 ps
+     - 13.7 ps
+     - 14.2 ps
+
 The abstract blocks M1 to M6 over the whole outline and gives M7, M8 and M9
 as drawn. It keeps the reserved M7 tracks free (section 3). It carries no
 SYMMETRY statement, so the orientations that section 3 allows must be

@@ -125,10 +125,41 @@ The figures are release 1.1's: 50,291 standard cells, 2,148 hold buffers,
 7,440.2 um2 of cell area, 67.17 mW (estimate), setup +5.5 ps at SS and
 hold +6.4 ps at FF.
 
+Derates in the models
+---------------------
+
+The models were then timed against the block's own netlist on run 21's
+final database. With neither derates nor uncertainty, the block's hold
+constraint at ``ref_tdata[49]`` is 142.29 ps at FF and 215.64 ps at SS,
+exactly the FF model's fall and the SS model's rise constraint; with the
+block's derates it is 153.76 and 233.99 ps, and with the 8 ps uncertainty
+as well 161.76 ps at FF. So ``write_timing_model`` leaves out both. The
+new ``tools/view_derate_share.tcl`` times every data port with and
+without the derates (uncertainty 0 in both):
+
+::
+
+   view_derate_share: FF, 278 ports timed, 6 untimed (constant or unconnected)
+   view_derate_share: FF input  worst hold 14.1 ps (s_axil_bready), worst setup 15.2 ps (s_axil_bready)
+   view_derate_share: FF output worst hold 13.7 ps (s_axil_wready), worst setup 14.2 ps (s_axil_wready)
+   view_derate_share: SS input  worst hold 24.5 ps (s_axil_bready), worst setup 27.5 ps (s_axil_bready)
+   view_derate_share: SS output worst hold 23.9 ps (s_axil_wready), worst setup 25.1 ps (s_axil_wready)
+
+The output part is recovered by a top that derates the models' arcs by
+5%: ``coef_valid`` leaves 235.33 ps (early) and 245.94 ps (late) after
+``clk`` at FF without derates, and 223.57 and 258.23 ps with them, which
+are the first two times 0.95 and 1.05. The input constraints are not
+derated at a top, so the integration notes give their share as a margin
+(design review, finding C9). The models were not changed. The script
+stops on a wrong corner name and on a missing database.
+
 Not checked
 -----------
 
-The new models were not read by a top. Neither the old nor the new models
+The new models were not read by a top. The models' arcs were compared
+with the netlist's timing at ``ref_tdata[49]`` and ``coef_valid`` only; the
+losses over every port come from the netlist's timing with and without
+the derates, not from the models. Neither the old nor the new models
 were compared with flat timing of a top that holds the block's netlist.
 The SS and FF models committed before this run were written at 4 threads;
 at that count the func hand-off SDC listed the two SRAM derates in the

@@ -187,6 +187,12 @@ Known weaknesses:
   the block's registers about 4.0 ps (SS) and 1.8 ps (FF) later than the
   models say, which takes as much from hold at the block's inputs
   (integration notes, section 1).
+- The timing models carry neither the block's derates nor its clock
+  uncertainty, as `write_timing_model` writes them. A top must derate the
+  models' delay arcs as well as its own cells, and add the derates' share
+  to the input constraints: up to 14.1 ps of hold and 15.2 ps of setup at
+  FF, 24.5 and 27.5 ps at SS (integration notes, section 1, and design
+  review, finding C9; `tools/view_derate_share.tcl` on run 21).
 - The hand-off SDCs list the two SRAM derates in an order that follows the
   thread count: at 4 threads it came out swapped, so `rebuilt` holds only
   at NUM_CORES=12 (views of run 20's database, runs/21_release_run.rst).
