@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan place cts route eco final report signoff checks views write-views test test-function test-place clean
+.PHONY: synth floorplan place cts route eco final report signoff checks views write-views check-models test test-function test-place clean
 
 # ---- Flow stages -----------------------------------------------------------
 
@@ -95,6 +95,7 @@ checks:
 	openroad -no_splash -python -exit tools/check_slvt.py $(RESULTS)/6_final.odb
 	$(MAKE) scan-shift DATABASE=$(RESULTS)/6_final.odb
 	$(MAKE) four-state
+	$(MAKE) check-models
 
 # ---- Continuous integration -----------------------------------------------
 
@@ -134,6 +135,14 @@ test-place:
 # the abstract and the hand-off SDCs are committed in views/, and sign-off
 # compares them with these ([[rebuilt]] in signoff/imdc.toml).
 HANDOFF_MODES  := func shift
+
+# The models' delay arcs are derated by the top like its own cells, and the
+# tables are written for these derates (integration notes, section 1).
+TOP_DERATE_EARLY := 0.95
+TOP_DERATE_LATE  := 1.05
+
+# The constraints of the inputs are written for the sign-off driver.
+INPUT_DRIVER := BUFx4_ASAP7_75t_L
 HANDOFF_CLOCKS_func  := --clock clk=1000 --clock axil_clk=2000
 HANDOFF_CLOCKS_shift := --clock clk=10000 --clock axil_clk=10000
 
@@ -144,15 +153,29 @@ views: final
 write-views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/imdc_views.sdc \
-	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	for corner in slow:SS:SLOW fast:FF:FAST; do \
+	  name=$$(echo $$corner | cut -d: -f1); label=$$(echo $$corner | cut -d: -f2); \
+	  files=$$(echo $$corner | cut -d: -f3)_LIB_FILES; \
+	  driver_lib=$$($(ORFS) --no-print-directory -s print-$$files | sed -n "s/^$$files: //p" | tr ' ' '\n' | grep INVBUF_LVT); \
+	  test -n "$$driver_lib" || exit 1; \
+	  $(ORFS) CORNERS=$$name VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(CURDIR)/constraints/imdc_views.sdc \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$name || exit 1; \
+	  $(ORFS) CORNERS=$$name MODEL_SDC=$(CURDIR)/constraints/imdc_model.sdc MODEL_ARCS=$(VIEWS)/imdc_$$label.arcs.tsv \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/model_arcs.tcl RUN_LOG_NAME_STEM=model_arcs_$$name || exit 1; \
+	  $(ORFS) CORNERS=$$name MODEL_SDC=$(CURDIR)/constraints/imdc_model.sdc MODEL_ARCS=$(VIEWS)/imdc_$$label.driven.tsv \
+	    MODEL_DRIVER=$(INPUT_DRIVER) run RUN_SCRIPT=$(CURDIR)/flow/scripts/model_arcs.tcl \
+	    RUN_LOG_NAME_STEM=model_driven_$$name || exit 1; \
+	  python3 tools/model_tables.py --raw $(VIEWS)/imdc_$$label.lib.raw \
+	    --arcs $(VIEWS)/imdc_$$label.arcs.tsv $(VIEWS)/imdc_$$label.driven.tsv \
+	    --out $(VIEWS)/imdc_$$label.lib --out-early $(VIEWS)/imdc_$${label}_early.lib --corner $$label \
+	    --driver-lib $$driver_lib --driver $(INPUT_DRIVER) --early $(TOP_DERATE_EARLY) --late $(TOP_DERATE_LATE) || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do \
 	  $(ORFS) CORNERS=slow HANDOFF_MODE=$$mode HANDOFF_SDC=$(VIEWS)/imdc_$$mode.sdc REPO_DIR=$(CURDIR) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode || exit 1; \
 	done
 	test -f $(VIEWS)/imdc_SS.lib && test -f $(VIEWS)/imdc_FF.lib && test -f $(VIEWS)/imdc.lef
+	test -f $(VIEWS)/imdc_SS_early.lib && test -f $(VIEWS)/imdc_FF_early.lib
 	test -f $(VIEWS)/imdc_func.sdc && test -f $(VIEWS)/imdc_shift.sdc
 	openroad -no_splash -python -exit tools/check_floorplan.py $(RESULTS)/6_final.odb \
 	  --floorplan $(RESULTS)/2_floorplan.odb --chains $(RESULTS)/scan_chains.json --config flow/config.mk \
@@ -171,6 +194,24 @@ write-views:
 	python3 tools/check_handoff_sdc.py --sdc $(VIEWS)/imdc_func.sdc --netlist $(VIEWS)/imdc.v \
 	  --spef $(VIEWS)/imdc.spef --libs "$$libs" $(HANDOFF_CLOCKS_func) --rename-port coef_ready \
 	  --log $(VIEWS)/check_func_renamed.log
+
+# The Liberty models alone in a top, against the block's sign-off timing of
+# every port on the final database: within MODEL_BOUND ps at each corner.
+MODELS      ?= $(VIEWS)
+MODEL_BOUND := 1.0
+
+check-models:
+	status=0; \
+	for corner in SLOW:SS FAST:FF; do \
+	  name=$${corner%:*}; label=$${corner#*:}; \
+	  libs="$$($(ORFS) --no-print-directory -s print-$${name}_LIB_FILES | sed -n "s/^$${name}_LIB_FILES: //p")"; \
+	  test -n "$$libs" || exit 1; \
+	  python3 tools/check_models.py --corner $$label --model $(MODELS)/imdc_$$label.lib \
+	    --model-early $(MODELS)/imdc_$${label}_early.lib \
+	    --sdc $(VIEWS)/imdc_func.sdc --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	    --libs "$$libs" --bound $(MODEL_BOUND) --work $(VIEWS)/check_models || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK_HOME) $(VIEWS)

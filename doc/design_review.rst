@@ -327,8 +327,10 @@ trunk and the repair move, at SS and FF. Its findings are listed below.
 ====================================
 
 The hand-off views of release 1.1 were checked again against the way
-``write_timing_model`` treats the constraints that it is given. The faults
-found are listed below in the same form as section 4.
+``write_timing_model`` treats the constraints that it is given. C10 to C13
+were found when release 1.1.2's models were compared port by port with the
+block's own sign-off timing (``tools/check_models.py``). The faults are
+listed below in the same form as section 4.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +369,95 @@ found are listed below in the same form as section 4.
        out up to 14.1 ps (FF) and 24.5 ps (SS) of hold at the inputs
        (``s_axil_bready``).
      - Medium
-     - Not fixed in the models. The integration notes give the loss at
-       each corner and what the top must add. Writing the constraint arcs
-       with the block's derates folded in would remove the input part.
-     - ``tools/view_derate_share.tcl`` on the final database of run 21,
-       every port at SS and FF
+     - Fixed in release 1.1.2. The constraint and clock-to-output tables
+       are written from the block's own timing with its derates
+       (``flow/scripts/model_arcs.tcl``, ``tools/model_tables.py``), and
+       the integration notes state the contract: the top applies its own
+       uncertainty and its 5% derates, the models' delay arcs among its
+       cells, and derates no cell check of the block.
+     - ``tools/view_derate_share.tcl`` on run 21 (the loss);
+       ``tools/check_models.py`` in run 22: 568 port checks at each
+       corner within 0.34 ps of the block's sign-off timing, against up to
+       27.0 ps with release 1.1.1's models
+   * - C10
+     - ``write_timing_model`` writes one clock-to-output arc for each
+       output, and the block's early and late arrivals differ by more than
+       the derates, because the kit's pin capacitances differ between the
+       sides (``coef_data[0]`` at FF: 247.3 ps early and 258.9 ps late
+       before derates). A second arc of the same type between the same
+       pins is not used by OpenSTA: with both in one model, the FF hold
+       slack at ``coef_data[0]`` read 63.45 ps against the block's
+       53.13 ps.
+     - High
+     - Each corner has a second model, ``imdc_SS_early.lib`` and
+       ``imdc_FF_early.lib``, with the early clock-to-output tables and
+       the early input capacitances, which the top reads for the early
+       side (``read_liberty -min``).
+     - ``tools/check_models.py`` in run 22: output hold within 0.21 ps
+   * - C11
+     - ``write_timing_model`` gives each output pin the capacitance of the
+       block's net behind it, which its clock-to-output tables already
+       contain. The top adds it to the load again (``s_axil_arready``:
+       2.08 fF, so the FF table was read at 7.08 fF for a 5 fF load).
+     - Low
+     - Outputs have no capacitance in the models. Inputs carry their net's
+       capacitance, early and late.
+     - ``tools/check_models.py`` in run 22
+   * - C12
+     - The reset pins are bounded by one period to the first synchronizer
+       stage without the clock's insertion delay
+       (``set_max_delay -ignore_clock_latency``), but ``write_timing_model``
+       wrote a setup constraint against the clock that counts the
+       insertion (-246 ps for ``rst_n`` at SS). A top that applies the
+       hand-off bound to the model read 315 ps (SS) and 186 ps (FF) more
+       slack at ``axil_rst_n`` than the block has.
+     - Medium
+     - The reset pins' setup tables are the block's own bound, measured
+       with the same exception. The integration notes say how the top
+       times them.
+     - ``tools/check_models.py`` in run 22: within 0.01 ps
+   * - C13
+     - A top loads its driver with the model's lumped pin capacitance,
+       while the block's own timing loads the same driver with the
+       distributed port net. On ``scan_in[7]``, whose net runs across the
+       block, the model's tables alone left 2.2 ps of setup and 1.8 ps of
+       hold between the top and the block at FF.
+     - Low
+     - The inputs' constraints are moved by the difference that the block
+       shows behind the BUFx4 driver of the sign-off constraints, so they
+       are exact for the drive that the integration notes state.
+     - ``tools/check_models.py`` in run 22: every input within 0.34 ps
+
+6 Faults found in the released RTL
+==================================
+
+The plan of the first functional ECO (FLAGS write-one-to-clear) was
+reviewed with the interface specification and the RTL of release 1.1.x.
+One fault of the released RTL was shown in simulation. It is listed below
+in the same form as section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - ``awready`` and ``wready`` follow the core reset through its
+       synchronizer and the register file's own register, so AW and W can
+       still transfer at the first two ``axil_clk`` edges at which the core
+       is in reset. The write is then performed inside the reset. A load
+       command written there is lost: with ``rst_n`` falling 3 to 6 core
+       cycles before the transfer, COEF_I_0 read 0 after the reset instead
+       of the INIT value. The interface specification says that no write
+       is accepted while the core is in reset.
+     - Medium
+     - Open. Holding an accepted write in the slave until the core is out
+       of reset removes it (a copy of the RTL with that change passed all
+       twelve testbench runs of the ECO). The released layout is frozen,
+       so the fix can only come as an ECO.
+     - Directed simulation of the released RTL at core-reset offsets of
+       -5 to +8 cycles around the write; not yet a testbench run

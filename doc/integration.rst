@@ -7,13 +7,15 @@ Ilmenite-IMDC integration notes
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
 by the top level like a macro. These notes and the committed views describe
-release 1.1.1 (commit 9accb75, release run 21). Its layout, netlist,
-abstract and hand-off constraints are those of release 1.1 (commit a482d0f,
-release run 20); its timing models are written again without the input
-driver that release 1.1's models counted into every arc (below). Release
-1.0 (commit a2581be, release run 13) had the same ports and outline; where
-the figures of 1.0 or 1.1 differ and a top built against their views must
-check again, this is said below.
+release 1.1.2 (release run 22). Its layout, netlist and parasitics are
+those of releases 1.1 (commit a482d0f, release run 20) and 1.1.1 (commit
+9accb75, release run 21). Its timing models are written from the block's
+own port timing with its derates, in a late and an early model for each
+corner, its abstract carries a SYMMETRY statement, and its hand-off
+constraints list every group of statements in a fixed order (below).
+Release 1.0 (commit a2581be, release run 13) had the same ports and
+outline; where the views of an earlier release differ and a top built
+against them must check again, this is said below.
 The views below are written from the final
 database by ``make views``, which ``make signoff`` runs ahead of the sign-off
 command. The Liberty views, the abstract and the hand-off constraints are
@@ -32,9 +34,15 @@ netlist and parasitics are built only, into ``build/views``.
    * - ``imdc_SS.lib``
      - yes
      - Timing model at SS (0.63 V, 100 C), library ``imdc_SS``
+   * - ``imdc_SS_early.lib``
+     - yes
+     - Early side of the SS model, library ``imdc_SS_early``
    * - ``imdc_FF.lib``
      - yes
      - Timing model at FF (0.77 V, 0 C), library ``imdc_FF``
+   * - ``imdc_FF_early.lib``
+     - yes
+     - Early side of the FF model, library ``imdc_FF_early``
    * - ``imdc.lef``
      - yes
      - Abstract: outline, pins, supply straps and obstructions
@@ -55,79 +63,116 @@ netlist and parasitics are built only, into ``build/views``.
      - no
      - Extracted parasitics of the block's nets
 
-Each timing model is written by ``write_timing_model`` in a session that
-has only its own corner loaded, because with both corners loaded the fast
-model takes the slow clock-to-output and hides hold misses at the top. The
-models describe the functional mode with ``scan_en`` low. They are written
-with no source latency, so the block's clock insertion delay is inside the
-arcs, and with ideal input drive: the view constraints set no driving cell
-on any input, and the view script stops if an input port still has a
-transition, so the top's own driver is counted once, by the top. For
-example, ``coef_valid`` leaves 401 ps after ``clk`` in the SS model and
-241 ps after it in the FF model at the smallest load.
+Each corner has a pair of Liberty models. ``imdc_SS.lib`` and
+``imdc_FF.lib`` are read for both sides of the analysis, and
+``imdc_SS_early.lib`` and ``imdc_FF_early.lib`` replace them for the
+early side (in OpenSTA, ``read_liberty -min``). The two files of a pair
+differ only in their clock-to-output tables and input capacitances.
+A single Liberty arc cannot carry both the block's late and early
+clock-to-output, which differ by more than the derates because the kit's
+pin capacitances differ between the sides, and OpenSTA uses only the first
+of two arcs of one type between the same pins. The models describe the
+functional mode with ``scan_en`` low.
 
-The models of releases 1.0 and 1.1 counted the sign-off constraints' BUFx4
-input driver into every arc. Their view constraints meant to remove it with
-``set_drive 0``, which OpenSTA does not apply over a driving cell (design
-review, finding C8). Against release 1.1.1's models of the same layout,
-release 1.1's gave every clock-to-output from ``clk`` 10.4 ps later at SS
-and 4.9 ps later at FF, from ``axil_clk`` 4.5 and 2.3 ps later, and hold
-constraints on the ``clk`` inputs up to 7.5 ps (SS) and 3.3 ps (FF) larger
-(``coef_valid`` at 411 and 246 ps). Release 1.0's models gave ``coef_valid``
-at 465 and 291 ps, with the driver counted and the coefficient port's
-registers clocked later (block specification, section 5). A top that met
-hold on the paths from the block's outputs with the models of 1.0 or 1.1
-must time them again with these.
+The models follow one contract, which ``tools/check_models.py`` measures
+(below). The top applies its own clock uncertainty and derates its own
+cells and wires, 5% late and early, with the model's delay arcs among
+them. It derates no cell check of the block. The arcs are written so that
+the top's timing of every port then equals the block's own sign-off timing.
 
-The models' constraints are scalars and their clock-to-output tables are
-indexed by the output load only, so they take the clock pins' edges as
-ideal. On run 20's database, the transition of the BUFx4 driver at
-``clk`` (17 to 18 ps at SS, 10 ps at FF) delays the block's first clock
-buffer by 4.0 ps at SS and 1.8 ps at FF against an ideal edge. A top whose clock edges at
-the block's pins are that slow sees the block's registers clocked that much
-later than the models say, which takes as much from hold at the block's
-inputs. The SRAM macros have typical timing views only and are derated by
-10% inside the block, so every arc through an SRAM is an estimate.
+* The setup and hold constraints of the inputs are the block's own, with
+  its derates (5% on cells and wires, 10% on the SRAMs) and no
+  uncertainty. Each is a table of the clock pin's transition and the data
+  pin's transition, from 2 to 80 ps.
+* The clock-to-output tables are indexed by the clock pin's transition and
+  the load outside the block. The late model's values are the block's late
+  arrival divided by 1.05, and the early model's its early arrival divided
+  by 0.95, so that the top's own derates give back the block's figures.
+  Paths through an SRAM carry its extra 5% in the tables.
+* An input's capacitance is that of its net inside the block, wires and
+  pins, at the early or the late side of the kit's pin capacitances. An
+  output has no capacitance of its own, because its net is inside the
+  tables.
+* The inputs' constraints are written for the BUFx4 driver of section 5.
+  A top sees its driver load the model's lumped pin capacitance, while
+  the block's own timing has the driver load the distributed port net, so
+  each constraint is moved by the difference that the block shows behind
+  the driver at the sharpest clock edge of the grid. The move is largest
+  on ``scan_in[7]``, whose net runs across the block (2.6 ps at SS,
+  2.2 ps at FF). Of the 784 constraints of each corner, 15 at SS and 9 at
+  FF move by more than 0.5 ps.
+* ``rst_n`` and ``axil_rst_n`` have a setup constraint only, for the
+  bound of one period from the pin to the first synchronizer stage
+  without the clock's insertion delay. The top times them with
+  ``set_max_delay -ignore_clock_latency``, as the hand-off constraints do.
+* Scan chain 7 runs on ``axil_clk``, so ``scan_in[7]`` and ``scan_out[7]``
+  are timed against that pin.
+* The minimum and maximum clock tree arcs of the clock pins are
+  ``write_timing_model``'s, for an ideal edge and without derates.
 
-The models carry neither the block's derates (5%, and 10% on the SRAMs)
-nor its clock uncertainty, because ``write_timing_model`` writes its arcs
-without them. The FF model's hold constraint at ``ref_tdata[49]``,
-142.3 ps, equals that of the block timed with neither. The top applies its
-own uncertainty to the paths through the block's pins. A top that derates
-the models' delay arcs by 5% gets the block's own derated clock-to-output
-(``coef_valid`` at FF: 235.3 ps times 0.95 is 223.6 ps, the block's figure
-with its derates). A top does not derate the setup and hold constraints
-of the inputs, so it must add the block's share to them as margin. The
-table below gives the slack that the derates take from the block's ports,
-worst over every port, from ``tools/view_derate_share.tcl`` on the final
-database of run 21. The worst input is ``s_axil_bready`` and the worst
-output ``s_axil_wready``. The output figures apply only to a top that does
-not derate the models' arcs.
+Each model pair is written in sessions of its own corner, because with
+both corners loaded the fast model takes the slow clock-to-output. The
+pins, capacitances and clock tree arcs come from ``write_timing_model``
+with ideal input drive. The constraint and clock-to-output tables come from
+``flow/scripts/model_arcs.tcl``, which times the final database with its
+parasitics on the grid of transitions and loads, and
+``tools/model_tables.py`` writes them into the models.
+
+``make checks`` compares every model pair with the block
+(``tools/check_models.py``). The model is instanced alone in a top with the
+hand-off constraints' clocks, uncertainty and exceptions, the BUFx4
+driver, the 5 fF load and the top's 5% derates. Each port budget is
+counted from the reference register's clock arrival, as the block's
+constraints count it. Every setup and hold slack at every port is compared
+with the block's own sign-off timing of that port on the final database,
+and the check fails when one differs by more than 1 ps. The table below
+gives the largest difference, model minus block, over the 568 port checks
+of each corner in release run 22, and the same check on release 1.1.1's
+models, each read as both sides of the pair.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 22 26 26 26
 
-   * - Corner
-     - Input hold
-     - Input setup
-     - Output hold
-     - Output setup
-   * - SS
-     - 24.5 ps
-     - 27.5 ps
-     - 23.9 ps
-     - 25.1 ps
-   * - FF
-     - 14.1 ps
-     - 15.2 ps
-     - 13.7 ps
-     - 14.2 ps
+   * - Port checks
+     - SS, release 1.1.2
+     - FF, release 1.1.2
+     - SS and FF, release 1.1.1
+   * - Input setup
+     - +0.21 ps
+     - +0.11 ps
+     - +27.0 and +15.0 ps (``s_axil_bready``)
+   * - Input hold
+     - -0.33 ps
+     - -0.24 ps
+     - +25.5 and +14.8 ps (``s_axil_bready``)
+   * - Output setup
+     - -0.33 ps
+     - -0.25 ps
+     - +6.9 and +3.3 ps (``coef_data[28]``)
+   * - Output hold
+     - +0.21 ps
+     - +0.11 ps
+     - +26.3 and +13.9 ps (``scan_out[6]``)
+   * - Reset pins, setup
+     - 0.00 ps
+     - 0.00 ps
+     - +315 and +186 ps (``axil_rst_n``)
+
+A positive difference means that the model gives more slack than the
+block has. Against release 1.1.1's models, the inputs' constraints now
+carry the block's derates and depend on both pins' transitions, the
+clock-to-output arcs have an early side, the outputs' capacitance no
+longer loads the top's net twice, and the reset pins are modelled for the
+bound without insertion delay, which release 1.1.1's models counted as a
+setup check against the clock. A top built on the models of 1.1.1 or
+earlier must time every path through the block's pins again.
 
 The abstract blocks M1 to M6 over the whole outline and gives M7, M8 and M9
-as drawn. It keeps the reserved M7 tracks free (section 3). It carries no
-SYMMETRY statement, so the orientations that section 3 allows must be
-enabled in the top's placer.
+as drawn. It keeps the reserved M7 tracks free (section 3). Its
+``SYMMETRY X Y`` statement allows the orientations of section 3 (R0, MX, MY
+and R180) and no quarter turn. The abstracts of earlier releases carried
+no SYMMETRY statement.
 
 1.1 Hand-off constraints
 ------------------------
@@ -139,6 +184,14 @@ capacitances in fF. The port delays are given against the clock pin of the
 register nearest the mean clock arrival (``-reference_pin``), so the files
 apply to the block's netlist. A top that times the block through its
 Liberty model uses the port budgets of section 5 instead.
+
+``write_sdc`` lists some statements in an order that follows the thread
+count (the two SRAM derates came out swapped at 4 threads in release
+1.1.1). Each run of one-line statements of one command is therefore sorted
+by its objects and then by its text, so the files are the same at any
+thread count. The views of run 21's database built at 4 and at 12 threads
+are equal byte for byte. Against release 1.1.1's files only the order of
+statements changed.
 
 ``make views`` reads each file back in a fresh OpenSTA session with the
 hand-off netlist, the SPEF and the kit's SS Liberty. The check fails on any

@@ -182,20 +182,19 @@ Known weaknesses:
   finding C5).
 - The SRAM macros have typical timing views only, so SRAM paths, the IR
   drop and the power are estimates.
-- The timing models take the clock pins' edges as ideal. A top whose edges
-  at the pins are as slow as a BUFx4's (17 ps at SS, 10 ps at FF) clocks
-  the block's registers about 4.0 ps (SS) and 1.8 ps (FF) later than the
-  models say, which takes as much from hold at the block's inputs
-  (integration notes, section 1).
-- The timing models carry neither the block's derates nor its clock
-  uncertainty, as `write_timing_model` writes them. A top must derate the
-  models' delay arcs as well as its own cells, and add the derates' share
-  to the input constraints: up to 14.1 ps of hold and 15.2 ps of setup at
-  FF, 24.5 and 27.5 ps at SS (integration notes, section 1, and design
-  review, finding C9; `tools/view_derate_share.tcl` on run 21).
-- The hand-off SDCs list the two SRAM derates in an order that follows the
-  thread count: at 4 threads it came out swapped, so `rebuilt` holds only
-  at NUM_CORES=12 (views of run 20's database, runs/21_release_run.rst).
+- The inputs' constraints in the timing models are exact for the BUFx4
+  driver of the sign-off constraints. They are moved by what the block
+  shows behind that driver against a lumped load, up to 2.6 ps on
+  `scan_in[7]` at SS, so a top that drives the inputs with another cell
+  sees part of that move as error (integration notes, section 1).
+- The timing models' tables reach from 2 to 80 ps of transition and
+  1.44 to 92.16 fF of load, and are extrapolated beyond them.
+- A write whose AW and W transfers fall in the first two `axil_clk`
+  cycles of a core reset is accepted, because `awready` and `wready`
+  follow the reset with a delay, and a load command written then is lost
+  (found in simulation of the released RTL, design review, section 6). The
+  interface specification says that no write is accepted while the core
+  is in reset.
 - Hold at FF is +6.4 ps, below the 10 ps to which the flow repairs it
   (integration notes, section 2.1).
 - The abstract carries no SYMMETRY statement, so the orientations that the
