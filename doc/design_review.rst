@@ -427,6 +427,48 @@ listed below in the same form as section 4.
        shows behind the BUFx4 driver of the sign-off constraints, so they
        are exact for the drive that the integration notes state.
      - ``tools/check_models.py`` in run 22: every input within 0.34 ps
+   * - C14
+     - The late model alone is optimistic for hold at every output, by
+       8.3 to 16.4 ps at FF (``coef_data[32]``: 45.67 ps against the
+       block's 34.89 ps), and a top that reads both files of a pair
+       without ``-min`` gets the last one for both sides (``coef_data[32]``
+       setup 11.5 ps optimistic with the early file read last).
+     - High
+     - The integration notes list both files of each pair and give the
+       exact OpenSTA commands. Not checked by the project: a top that
+       reads one file stays wrong.
+     - Reading of the FF pair worked once by hand on run 21's database
+   * - C15
+     - The hand-off SDC is written in an SS session, so its port delays
+       are counted from SS's reference registers, while the sign-off run
+       chooses others at FF. At FF the hand-off file gives ``ref_tdata[49]``
+       a hold slack of +11.11 ps where sign-off reads +6.38 ps, 4.7 ps
+       optimistic on the ``clk`` inputs' hold and 7.8 ps on the outputs'
+       setup.
+     - Medium
+     - Not fixed in release 1.1.2. The integration notes give the
+       offsets. Writing a hand-off SDC for each corner would remove it.
+     - Hand-off SDC with FF's reference registers against the sign-off
+       report of run 21, worked once by hand
+   * - C16
+     - The models' tables end at 80 ps of transition, and a top that
+       extrapolates beyond reads hold optimistic at every input, by up to
+       8.9 ps at FF with 150 ps clock and 200 ps data edges. The outputs
+       carried no capacitance limit, so a 150 fF load passed silently.
+     - Medium
+     - Every input and clock pin carries ``max_transition`` 80 ps and
+       every output ``max_capacitance`` 92.16 fF, the ends of the grid.
+     - Models of run 22
+   * - C17
+     - ``tools/check_models.py`` compares the models only at the sign-off
+       drive, load and clock edges. A model with its clock rows outside
+       5 to 15 ps and its loads above 5.76 fF replaced passed it at FF,
+       while it was 52.8 ps optimistic for setup at 46 fF on
+       ``coef_last``.
+     - Medium
+     - Open. Comparing also at ideal drive on and between grid points
+       would catch it.
+     - Worked once by hand on run 21's database
 
 6 Faults found in the released RTL
 ==================================

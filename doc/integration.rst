@@ -66,8 +66,13 @@ netlist and parasitics are built only, into ``build/views``.
 Each corner has a pair of Liberty models. ``imdc_SS.lib`` and
 ``imdc_FF.lib`` are read for both sides of the analysis, and
 ``imdc_SS_early.lib`` and ``imdc_FF_early.lib`` replace them for the
-early side (in OpenSTA, ``read_liberty -min``). The two files of a pair
-differ only in their clock-to-output tables and input capacitances.
+early side. In OpenSTA a top reads ``read_liberty -corner slow
+imdc_SS.lib`` and then ``read_liberty -corner slow -min
+imdc_SS_early.lib``, and the same for the fast corner. Without ``-min``
+the file read last gives both sides. A top that reads the late model
+alone is optimistic for hold at every output, by up to 16.4 ps at FF. The
+two files of a pair differ only in their clock-to-output tables and input
+capacitances.
 A single Liberty arc cannot carry both the block's late and early
 clock-to-output, which differ by more than the derates because the kit's
 pin capacitances differ between the sides, and OpenSTA uses only the first
@@ -109,6 +114,11 @@ the top's timing of every port then equals the block's own sign-off timing.
   are timed against that pin.
 * The minimum and maximum clock tree arcs of the clock pins are
   ``write_timing_model``'s, for an ideal edge and without derates.
+* The tables end at 80 ps of transition and 92.16 fF of load. Every input
+  and clock pin carries ``max_transition`` 80 ps and every output
+  ``max_capacitance`` 92.16 fF, so the top's checks flag a use beyond
+  them. Extrapolated past 80 ps, the hold constraints are optimistic (up
+  to 8.9 ps at FF with 150 ps clock and 200 ps data edges).
 
 Each model pair is written in sessions of its own corner, because with
 both corners loaded the fast model takes the slow clock-to-output. The
@@ -160,7 +170,26 @@ models, each read as both sides of the pair.
      - +315 and +186 ps (``axil_rst_n``)
 
 A positive difference means that the model gives more slack than the
-block has. Against release 1.1.1's models, the inputs' constraints now
+block has. The check compares the models at the drive, load and clock
+edges of the sign-off constraints only. A model that is wrong elsewhere on
+its grid can pass it (a copy with its clock rows outside 5 to 15 ps and its
+loads above 5.76 fF replaced passed at FF). Cases off that point were
+worked once by hand on the models of run 21's database: a 40 ps clock
+edge, a BUFx2 clock driver with a 66 ps edge, ideal drive with 40 ps clock
+and 10 ps data edges, a real register of a top capturing ``coef_data[32]``
+at SS, and loads of 0.55 and 150 fF. Each stayed within 0.41 ps of the
+block, except the constraints of ``scan_in[7]`` and the setup of
+``scan_in[0]`` at a 40 ps clock edge (1.20 ps), before the inputs'
+constraints were written for the BUFx4 driver.
+
+The port delays of the hand-off constraints are counted from reference
+registers chosen at SS, while the sign-off run chooses its FF reference
+registers at FF. At FF the hand-off file therefore gives a top that times
+the netlist 4.7 ps more hold and 7.8 ps less setup at the ``clk`` inputs
+than the sign-off run, and the reverse at the outputs (about 1.5 ps on the
+``axil_clk`` ports). The check above folds the hand-off file's references
+into the top's budgets, so it compares the models with the block under the
+hand-off constraints. Against release 1.1.1's models, the inputs' constraints now
 carry the block's derates and depend on both pins' transitions, the
 clock-to-output arcs have an early side, the outputs' capacitance no
 longer loads the top's net twice, and the reset pins are modelled for the

@@ -245,6 +245,8 @@ def block_end(lines, start):
 
 
 def rewrite(raw_lines, inputs, outputs, loads, driven, driver, early, late, side, derate):
+    transition_limit = max(axes(next(iter(inputs.values())))[1])
+    load_limit = max(axes(next(iter(outputs.values())))[1])
     out = []
     pin = None
     direction = None
@@ -265,14 +267,18 @@ def rewrite(raw_lines, inputs, outputs, loads, driven, driver, early, late, side
         # An output has none of its own: its net is inside the delay tables.
         match = re.match(r"(\s*)capacitance\s*:\s*\S+;", line)
         if match and pin is not None:
+            # The tables end at the grid's largest transition and load,
+            # which the top's own checks then hold it to.
             if pin in ("VDD", "VSS"):
                 pass
             elif direction == "input":
                 if pin not in loads:
                     raise ModelError(f"{pin}: no measured load")
-                line = f"{match.group(1)}capacitance : {loads[pin][side]:.4f};"
+                line = (f"{match.group(1)}capacitance : {loads[pin][side]:.4f};\n"
+                        f"{match.group(1)}max_transition : {transition_limit:.4f};")
             elif direction == "output":
-                line = f"{match.group(1)}capacitance : 0.0000;"
+                line = (f"{match.group(1)}capacitance : 0.0000;\n"
+                        f"{match.group(1)}max_capacitance : {load_limit:.4f};")
             else:
                 raise ModelError(f"{pin}: capacitance before direction")
         if re.match(r"\s*lu_table_template\(template_1\)", line):

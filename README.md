@@ -188,7 +188,13 @@ Known weaknesses:
   `scan_in[7]` at SS, so a top that drives the inputs with another cell
   sees part of that move as error (integration notes, section 1).
 - The timing models' tables reach from 2 to 80 ps of transition and
-  1.44 to 92.16 fF of load, and are extrapolated beyond them.
+  1.44 to 92.16 fF of load, which the models' pin limits state. The
+  models' own check compares them with the block only at the sign-off
+  drive, load and clock edges (design review, finding C17).
+- The hand-off SDCs count their port delays from reference registers
+  chosen at SS. At FF they give the `clk` inputs 4.7 ps more hold and the
+  outputs 7.8 ps more setup than the sign-off run (design review, finding
+  C15).
 - A write whose AW and W transfers fall in the first two `axil_clk`
   cycles of a core reset is accepted, because `awready` and `wready`
   follow the reset with a delay, and a load command written then is lost
