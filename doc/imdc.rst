@@ -19,7 +19,10 @@ with top module ``imdc``. It holds about 52,000 standard cells and six SRAM
 macros as placed. The parameter ``BUTTERFLIES`` (1 or 2, default 1) sets the
 number of butterfly units, and the other units are at full size for either
 value. The ports, the stream format and the registers are specified in the
-interface specification.
+interface specification. This specification describes release 1.2, whose
+function differs from releases 1.0 and 1.1.x only in the write to FLAGS
+(section 5.2). The measured figures of sections 9 and 10 are those of the
+release runs named there.
 
 1.1 Data path
 -------------
@@ -55,8 +58,8 @@ Newton sequencer   Steps each enabled coefficient by the term's
                    cross-spectrum over its reference power with one shared
                    sequential divider, and sends the eight coefficients.
 Register file      AXI4-Lite slave in the ``axil_clk`` domain with shadow
-                   configuration, commands, coefficient readback and term
-                   results.
+                   configuration, commands, flag clearing, coefficient
+                   readback and term results.
 =================  ===========================================================
 
 2 Schedule
@@ -491,6 +494,23 @@ from the current toggle, and an AXI4-Lite reset alone sets each toggle to
 the core's copy, so neither reset alone issues a command. The commit
 command acts inside the register file, copying the shadow registers into
 the committed set in one ``axil_clk`` cycle.
+
+A write to FLAGS crosses in the same way, with the toggle ``flags_toggle``
+in the register file and the copy ``flags_copy`` in the core. The toggle
+changes at the edge at which the response is issued, and the core acts one
+``clk`` cycle later. There each flag takes its old value with the selected
+flags cleared, ORed with its event of that cycle, and the flags' clock gate
+is enabled. The core takes the selected flags straight from the register
+file's write data and strobe registers, which hold the write's value until
+the next W transfer. That transfer comes one and a half ``axil_clk``
+cycles after the core has acted at the earliest, because W is accepted
+only after the response. A clear takes precedence over a FLAGS write in the
+same cycle, but the two never act in one cycle, since each write is
+performed only after the previous response has been accepted. An AXI4-Lite
+reset clears the write data and strobe at the edge at which it sets the
+toggle, so a toggle that then differs from the copy (when the core has just
+left its reset) clears no flag. Releases 1.0 and 1.1.x have neither the
+toggle nor the copy, and ignore a write to FLAGS.
 
 6 Modes and test
 ================

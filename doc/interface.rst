@@ -12,7 +12,8 @@ outputs other than ``scan_out`` are driven from a flop. The ready inputs
 ``coef_ready``, ``s_axil_bready`` and ``s_axil_rready`` each enable the
 output register of their handshake, with the next beat staged behind it,
 so no beat is repeated or dropped. No other path runs from an input
-port to an output port. The ports are listed below.
+port to an output port. This specification describes release 1.2, and
+section 7 gives what earlier releases lack. The ports are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -231,9 +232,14 @@ both are held, after which B is issued. No new AW or W is accepted until B
 has been accepted. One read is outstanding at a time. ``bresp`` and
 ``rresp`` are always OKAY. An unmapped read returns 0, and a write to an
 unmapped or read-only address is ignored. ``wstrb`` applies per byte to the
-read-write registers. A bit of CMD counts only if the strobe of its byte is
-set. While the core is in reset, ``awready`` and ``wready`` stay low and no
-write is accepted, while reads complete normally.
+read-write registers. A bit of CMD or FLAGS counts only if the strobe of its
+byte is set. While the core is in reset, ``awready`` and ``wready`` stay low
+and no write is accepted, while reads complete normally.
+
+A write is performed at the first ``axil_clk`` edge after the later of its
+AW and W transfers, and ``bvalid`` rises at that edge. A read whose AR
+transfer is at edge R takes the register's value at edge R+1, and
+``rvalid`` rises at edge R+2.
 
 4.2 Registers
 -------------
@@ -264,9 +270,9 @@ registers read back their shadow value.
        [9] clear pending
    * - 0x00C
      - FLAGS
-     - RO, sticky
+     - R, write 1 to clear, sticky
      - [7:0] pr_zero[t], [15:8] coef_saturated[t], [16] avg_saturated.
-       Cleared by clear or core reset.
+       Cleared by a write of 1 (section 4.5), by clear or by core reset.
    * - 0x010
      - COUNT
      - RW shadow
@@ -353,7 +359,8 @@ into the current coefficients in one cycle and is applied only between
 averages, in IDLE or after the settle wait of an update. The engine then
 sends the coefficients and waits the settle time. A clear clears FLAGS and
 acts at once in any state. Each command shows as pending in STATUS from its
-write until the core has acted on it.
+write until the core has acted on it. Selected flags are cleared by a write
+to FLAGS, without a command (section 4.5).
 
 4.4 Reading results
 -------------------
@@ -372,6 +379,96 @@ the coefficients change one part at a time. A set of COEF readings taken
 without a load in between is consistent if UPDATE_COUNT reads u and
 PASS_COUNT reads 2u both before and after it, because then each final
 pass has been followed by its update.
+
+4.5 Clearing flags
+------------------
+
+A write to FLAGS clears each flag whose data bit is 1 in a byte whose strobe
+is set, that is bits 7:0 with ``wstrb[0]``, bits 15:8 with ``wstrb[1]`` and
+bit 16 with ``wstrb[2]``. These are the selected flags. Every other flag,
+bits 31:17 and every other register are unchanged, and the response is
+OKAY. A write that selects no flag changes nothing. Software that writes
+back the value it read from FLAGS clears exactly the flags that the read
+reported, and a flag that read as 0 and is raised later stays set.
+
+The write passes to the core as the load and clear commands do. Its events
+are listed below, in rising edges of ``axil_clk`` counted from edge A, at
+which the later of its AW and W transfers takes place. The ``clk`` edge
+that lies between ``axil_clk`` edges n and n+1 is called core edge n+0.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - A
+     - Later of the AW and W transfers
+   * - A+1
+     - Write performed, ``bvalid`` rises
+   * - A+1.5
+     - Selected flags cleared in the core
+
+At core edge A+1.5 a selected flag is cleared unless the engine raises it
+at that edge, in which case it stays set, as with a clear. A selected flag
+raised at an earlier edge is cleared, and a flag raised at a later edge is
+set as usual. A read with its AR transfer at edge R returns FLAGS as left
+by core edge R+0.5 (section 4.1), which gives the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - AR transfer
+     - FLAGS returned
+   * - At edge A or earlier
+     - The value before the clear
+   * - At edge A+1 or later
+     - The value after the clear, with the flags raised since then
+
+The core is in reset at the ``clk`` edges from the third after ``rst_n``
+falls to the second after it rises, and the register file at the
+``axil_clk`` edges from the third after ``axil_rst_n`` falls to the second
+after it rises. The outcome of a FLAGS write that meets another request is
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Flag raised by the engine at core edge A+1.5
+     - The flag stays set.
+   * - CMD write with clear before or after a FLAGS write
+     - Each acts at core edge A+1.5 of its own write, in the order of the
+       writes. A write is performed only after the previous response has
+       been accepted, so the two edges are at least three ``axil_clk``
+       cycles apart and a clear is never pending when a FLAGS write acts.
+   * - FLAGS read in the cycle of the write or the next
+     - As given in the table above.
+   * - Core reset alone, with AW or W not transferred when ``awready``
+       and ``wready`` fall
+     - ``awready`` and ``wready`` stay low while the core is in reset and
+       one ``axil_clk`` cycle more (section 5). The write then completes
+       as usual and clears the selected flags raised since the reset.
+   * - Core reset alone, with AW and W transferred
+     - The write completes with OKAY. If the core is in reset at core edge
+       A+1.5, the reset clears every flag and the write has no further
+       effect. Otherwise the selected flags are cleared at that edge.
+   * - AXI4-Lite reset alone, with the register file in reset at edge A+1
+       or before both AW and W are transferred
+     - The write is dropped. ``bvalid`` does not rise and no flag changes.
+   * - AXI4-Lite reset alone, with the register file first in reset after
+       edge A+1
+     - The selected flags are cleared at core edge A+1.5. The reset may
+       drop the response before it is accepted.
+   * - Write in the first ``axil_clk`` cycle after an AXI4-Lite reset
+     - Completes as usual (section 5). The reset neither clears nor sets a
+       flag.
+   * - Write in the first ``axil_clk`` cycle after a core reset
+     - Waits while ``awready`` and ``wready`` are low, then completes as
+       usual and clears the selected flags raised since the reset.
 
 5 Resets
 ========
@@ -416,7 +513,8 @@ load or clear without issuing it. The AXI4-Lite master must be reset with
 ``axil_rst_n``. A write or read presented in the first ``axil_clk`` cycle
 after either reset ends completes normally, and a write waits only while
 the core is still in reset. After a core reset the streams are accepted
-and coefficients sent only once the enable is set.
+and coefficients sent only once the enable is set. A FLAGS write that
+meets a reset of either domain has the outcome given in section 4.5.
 
 6 Concurrent requests
 =====================
@@ -446,6 +544,8 @@ given below.
      - Both are issued and act independently.
    * - Clear and a flag event in the same core cycle
      - The flag is set after the clear.
+   * - FLAGS write and a flag event, a clear, a read of FLAGS or a reset
+     - As given in section 4.5.
    * - TERM_LO read during a final pass
      - Returns a partial sum. The PASS_COUNT rule of section 4.4 rejects
        it.
@@ -454,7 +554,7 @@ given below.
        TERM_LO read since the AXI4-Lite reset it returns 0.
    * - AXI4-Lite write and read of one address in flight together
      - The order is free. The read returns the whole old or the whole new
-       value.
+       value. For FLAGS the order is given in section 4.5.
    * - Counter or status read while it changes
      - The order is free. The read returns the old or the new value.
    * - Write during core reset
@@ -478,3 +578,21 @@ given below.
      - The capture is abandoned at once and PAIR_COUNT is unchanged.
    * - Marker on beats 1 to 255 of a block, or during the settle wait
      - Ignored, or dropped with the beat.
+
+7 Releases
+==========
+
+The releases differ at the ports and registers only as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Release
+     - Difference
+   * - 1.0, 1.1.x
+     - FLAGS is read-only. A write to FLAGS is ignored and completes with
+       OKAY, so flags are cleared only by clear or by a core reset.
+   * - 1.2
+     - A write to FLAGS clears the selected flags (section 4.5). Ports,
+       addresses and every other field are those of 1.1.x.
