@@ -187,3 +187,30 @@ scan-shift:
 
 four-state:
 	bash tools/four_state.sh --out $(CHECKS)/four_state
+
+# ---- Functional ECO 1 ------------------------------------------------------
+
+# The frozen sources stay untouched. The ECO works on a copy with the
+# patches applied in the order below, each with no fuzz, and a patch in the
+# folder that the order does not name stops the build.
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES   := rtl model tb
+ECO_SRC       := build/eco/src
+
+.PHONY: eco-sources
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb sim model tests design.json $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(wildcard $(ECO_PATCH_DIR)/*.patch); do \
+	  case " $(ECO_PATCHES) " in *" $$(basename $$patch .patch) "*) ;; \
+	    *) echo "eco-sources: $$patch is not in ECO_PATCHES" >&2; exit 1 ;; esac; \
+	done
+	for name in $(ECO_PATCHES); do \
+	  test -f $(ECO_PATCH_DIR)/$$name.patch || continue; \
+	  echo "eco-sources: $(ECO_PATCH_DIR)/$$name.patch"; \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -s \
+	    < $(ECO_PATCH_DIR)/$$name.patch || { echo "eco-sources: $$name.patch does not apply" >&2; exit 1; }; \
+	done
