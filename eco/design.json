@@ -67,15 +67,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=handshake +seed=1",
-      "+test=handshake +seed=2",
-      "+test=handshake +seed=3",
-      "+test=limits",
-      "+test=closed_loop",
-      "+test=core_reset",
-      "+test=axil_reset",
-      "+test=config"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=handshake +seed=1 +cases=build/eco/src/tests/cases",
+      "+test=handshake +seed=2 +cases=build/eco/src/tests/cases",
+      "+test=handshake +seed=3 +cases=build/eco/src/tests/cases",
+      "+test=limits +cases=build/eco/src/tests/cases",
+      "+test=closed_loop +cases=build/eco/src/tests/cases",
+      "+test=core_reset +cases=build/eco/src/tests/cases",
+      "+test=axil_reset +cases=build/eco/src/tests/cases",
+      "+test=config +cases=build/eco/src/tests/cases",
+      "+test=flags_strobe +cases=build/eco/src/tests/cases",
+      "+test=flags_timing +cases=build/eco/src/tests/cases",
+      "+test=flags_reset +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/imdc.rst",
