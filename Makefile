@@ -196,6 +196,7 @@ four-state:
 ECO_PATCH_DIR ?= eco
 ECO_PATCHES   := rtl model tb
 ECO_SRC       := build/eco/src
+ECO_CORES     ?= 4
 
 .PHONY: eco-sources
 
@@ -214,3 +215,98 @@ eco-sources:
 	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -s \
 	    < $(ECO_PATCH_DIR)/$$name.patch || { echo "eco-sources: $$name.patch does not apply" >&2; exit 1; }; \
 	done
+
+# ---- ECO 1 synthesis -------------------------------------------------------
+
+# The patched copy goes through the frozen synthesis settings under a flow
+# variant of its own, so that its netlist can be compared register by
+# register with the release's 1_2_yosys.v.
+ECO_VARIANT := eco1
+ECO_RESULTS := $(WORK_HOME)/results/asap7/imdc/$(ECO_VARIANT)
+ECO_FILES    = $(addprefix $(CURDIR)/,$(shell python3 -c \
+  "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" eco/design.json))
+
+.PHONY: eco-synth
+
+eco-synth: eco-sources
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  VERILOG_FILES="$(ECO_FILES)" $(ECO_RESULTS)/1_2_yosys.v
+
+# ---- ECO 1 layout ----------------------------------------------------------
+
+# The ECO starts from the release's final database, built by make final when
+# it is missing, and works in the ECO's own flow variant: the functional
+# patch (eco/scripts/find_cones.py, apply_patch.py), the route of the
+# touched nets (route_patch.tcl), extraction by the block's own session
+# (eco_extract.tcl), repair on those parasitics (repair_patch.tcl), then
+# the flow's final report and GDS stages on the result.
+ECO_LOGS    := $(WORK_HOME)/logs/asap7/imdc/$(ECO_VARIANT)
+ECO_VIEWS   := $(CURDIR)/build/eco/views
+ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
+
+ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(ECO_VARIANT) \
+  NUM_CORES=$(ECO_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: eco-patch eco-route eco-figures eco-views eco-signoff eco-checks
+
+$(RESULTS)/6_final.odb:
+	$(MAKE) final
+
+eco-patch: eco-synth $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	python3 eco/scripts/find_cones.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	  --final $(RESULTS)/6_final.v --liberty '$(ECO_LIBERTY)' --out $(ECO_RESULTS)/6_0_cones.json \
+	  > $(ECO_LOGS)/6_0_cones.log 2>&1 || { cat $(ECO_LOGS)/6_0_cones.log; exit 1; }
+	cat $(ECO_LOGS)/6_0_cones.log
+	openroad -no_splash -python -exit eco/scripts/apply_patch.py $(RESULTS)/6_final.odb \
+	  $(RESULTS)/scan_chains.json $(ECO_RESULTS)/6_0_cones.json $(ECO_RESULTS) \
+	  > $(ECO_LOGS)/6_0_patch.log 2>&1 || { cat $(ECO_LOGS)/6_0_patch.log; exit 1; }
+	cat $(ECO_LOGS)/6_0_patch.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_patch.sdc
+	cp $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/2_floorplan.odb
+
+# The block's extraction session loads its SDC under the global route's
+# name, so the routed patch's SDC is copied to that name for it.
+eco-route: eco-patch
+	$(ECO_ORFS) ECO_INPUT=6_0_patch ECO_OUTPUT=6_1_route \
+	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/route_patch.tcl RUN_LOG_NAME_STEM=6_1_route
+	cp $(ECO_RESULTS)/6_1_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_ORFS) ECO_DB=6_1_route.odb ECO_SPEF=6_1_route FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_route_extract
+	$(ECO_ORFS) ECO_INPUT=6_1_route ECO_OUTPUT=6_1_fill \
+	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/repair_patch.tcl RUN_LOG_NAME_STEM=6_1_repair
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+
+# Figures of the patch: cells and nets against the start database, and the
+# worst paths through the changed logic at SS and FF on its own extraction
+eco-figures:
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/scripts/patch_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
+	openroad -no_splash -python -exit eco/scripts/patch_figures.py $(RESULTS)/6_final.odb $(ECO_RESULTS) \
+	  > $(ECO_LOGS)/6_final_figures.log 2>&1 || { cat $(ECO_LOGS)/6_final_figures.log; exit 1; }
+	cat $(ECO_LOGS)/6_final_figures.log
+
+# The views of the patched block by the block's own target, so that its
+# view scripts as they stand are the ones used
+eco-views: eco-route
+	$(MAKE) eco-figures
+	$(MAKE) write-views FLOW_VARIANT=$(ECO_VARIANT) VIEWS=$(ECO_VIEWS) NUM_CORES=$(ECO_CORES)
+
+# The patched block's sign-off, then the project's own checks on it
+eco-signoff: eco-views
+	$(MAKE) eco-checks
+	signoff run signoff/imdc_eco1.toml -j $(ECO_CORES) $(SIGNOFF_ARGS)
+
+eco-checks:
+	openroad -no_splash -python -exit tools/check_floorplan.py $(ECO_RESULTS)/6_final.odb \
+	  --floorplan $(ECO_RESULTS)/2_floorplan.odb --chains $(ECO_RESULTS)/scan_chains.json --config flow/config.mk
+	openroad -no_splash -python -exit tools/check_slvt.py $(ECO_RESULTS)/6_final.odb
+	$(MAKE) scan-shift DATABASE=$(ECO_RESULTS)/6_final.odb CHECKS=$(CURDIR)/build/eco/checks
+	bash tools/four_state.sh --rtl $(ECO_SRC)/rtl --out build/eco/checks/four_state
