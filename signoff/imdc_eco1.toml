@@ -11,7 +11,30 @@ patience = 2
 
 related_clocks = [["clk", "axil_clk"]]
 
-# [files], [frozen], [[rebuilt]] and the goals are added with the layout patch.
+# The patched block comes from the release's final database by the ECO's
+# make targets, in the flow variant eco1. Its synthesised netlist is the
+# patched RTL through the frozen synthesis settings.
+[files]
+synth = "build/flow/results/asap7/imdc/eco1/1_2_yosys.v"
+odb   = "build/flow/results/asap7/imdc/eco1/6_final.odb"
+gds   = "build/flow/results/asap7/imdc/eco1/6_final.gds"
+
+# ---- Frozen layout ---------------------------------------------------------
+
+# The start is the final database of release 1.1.x as make builds it. M8,
+# V8 and M9 carry only the power grid, which the patch leaves alone.
+[frozen]
+start  = "build/flow/results/asap7/imdc/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+# Clock tree: the two flops that the patch adds hang on existing leaves.
+# Placement: the gates of the old flag cones, swept once nothing read them.
+except = ["u_control.flags_copy$_DFF_P_", "u_regfile.flags_toggle$_DFFE_PP_",
+          "_59611_", "_60167_", "_60174_", "_60175_", "_60177_", "_60180_",
+          "_60184_", "_60186_", "_60663_", "_60665_", "_60667_", "_60669_",
+          "_60671_", "_60673_", "_60674_", "_60676_", "_84447_", "_84448_",
+          "_84830_", "_84831_", "_84832_", "_84891_"]
+reason = "u_control.flags_copy and u_regfile.flags_toggle are the FLAGS write-one-to-clear crossing of release 1.2, each clocked from the nearest leaf of its own clock; the 22 gates formed the old next state of the 17 flags and the enable of the flag clock gate, and drive nothing once the patched cones replace them"
 
 # ---- Modes -----------------------------------------------------------------
 
@@ -119,3 +142,38 @@ names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ar
           "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
           "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no register has a field above bit 24"
+
+# ---- Goals -----------------------------------------------------------------
+
+# The ECO's own targets. Start cells stay where they are, and the patch
+# with its repair adds at most 400 cells, hold buffers included.
+[[goal]]
+figure = "cells_added"
+max    = 400
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Estimate before routing: 155 nets touched by the patch
+[[goal]]
+figure = "nets_rerouted"
+max    = 155
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0059
+
+# ---- Hand-off views --------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/eco1/imdc_*.lib"
+built     = "build/eco/views/imdc_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/imdc.lef"
+built     = "build/eco/views/imdc.lef"
+
+[[rebuilt]]
+committed = "views/eco1/imdc_*.sdc"
+built     = "build/eco/views/imdc_*.sdc"
