@@ -223,27 +223,9 @@ eco-sources:
 # register with the release's 1_2_yosys.v.
 ECO_VARIANT := eco1
 ECO_RESULTS := $(WORK_HOME)/results/asap7/imdc/$(ECO_VARIANT)
+ECO_LOGS    := $(WORK_HOME)/logs/asap7/imdc/$(ECO_VARIANT)
 ECO_FILES    = $(addprefix $(CURDIR)/,$(shell python3 -c \
   "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" eco/design.json))
-
-.PHONY: eco-synth
-
-eco-synth: eco-sources
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	  VERILOG_FILES="$(ECO_FILES)" $(ECO_RESULTS)/1_2_yosys.v
-
-# ---- ECO 1 layout ----------------------------------------------------------
-
-# The ECO starts from the release's final database, built by make final when
-# it is missing, and works in the ECO's own flow variant: the functional
-# patch (eco/scripts/find_cones.py, apply_patch.py), the route of the
-# touched nets (route_patch.tcl), extraction by the block's own session
-# (eco_extract.tcl), repair on those parasitics (repair_patch.tcl), then
-# the flow's final report and GDS stages on the result.
-ECO_LOGS    := $(WORK_HOME)/logs/asap7/imdc/$(ECO_VARIANT)
-ECO_VIEWS   := $(CURDIR)/build/eco/views
-ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
 
 ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -252,13 +234,34 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(ECO_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: eco-patch eco-route eco-figures eco-views eco-signoff eco-checks
+.PHONY: eco-synth eco-patch eco-route eco-figures eco-views eco-signoff eco-checks
+
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+$(ECO_RESULTS)/1_2_yosys.v: $(wildcard $(ECO_PATCH_DIR)/*.patch) $(wildcard rtl/*.sv) eco/design.json
+	$(MAKE) eco-sources
+	rm -f $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil $@
+	$(ECO_ORFS) VERILOG_FILES="$(ECO_FILES)" $@
+
+# ---- ECO 1 layout ----------------------------------------------------------
+
+# The ECO starts from the release's final database, built by make final when
+# it is missing, and works in the ECO's own flow variant: the functional
+# patch (eco/scripts/find_cones.py, apply_patch.py), the hold repair,
+# placement and route of the touched nets (route_patch.tcl), extraction by
+# the block's own session (eco_extract.tcl), repair on those parasitics
+# (repair_patch.tcl), then the flow's final report and GDS stages.
+ECO_VIEWS   := $(CURDIR)/build/eco/views
+ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
 
 $(RESULTS)/6_final.odb:
 	$(MAKE) final
 
-eco-patch: eco-synth $(RESULTS)/6_final.odb
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+eco-patch: $(ECO_RESULTS)/6_0_patch.odb
+
+$(ECO_RESULTS)/6_0_patch.odb: $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb \
+    eco/scripts/find_cones.py eco/scripts/apply_patch.py
+	mkdir -p $(ECO_LOGS)
 	python3 eco/scripts/find_cones.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 	  --final $(RESULTS)/6_final.v --liberty '$(ECO_LIBERTY)' --out $(ECO_RESULTS)/6_0_cones.json \
 	  > $(ECO_LOGS)/6_0_cones.log 2>&1 || { cat $(ECO_LOGS)/6_0_cones.log; exit 1; }
@@ -270,24 +273,32 @@ eco-patch: eco-synth $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_patch.sdc
 	cp $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/2_floorplan.odb
 
+eco-route: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_1_route.odb: $(ECO_RESULTS)/6_0_patch.odb eco/scripts/route_patch.tcl
+	$(ECO_ORFS) ECO_INPUT=6_0_patch ECO_OUTPUT=6_1_route ECO_START_SPEF=$(RESULTS)/6_final.spef \
+	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/route_patch.tcl RUN_LOG_NAME_STEM=6_1_route
+	test -f $@
+
 # The block's extraction session loads its SDC under the global route's
 # name, so the routed patch's SDC is copied to that name for it.
-eco-route: eco-patch
-	$(ECO_ORFS) ECO_INPUT=6_0_patch ECO_OUTPUT=6_1_route \
-	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/route_patch.tcl RUN_LOG_NAME_STEM=6_1_route
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_route.odb eco/scripts/repair_patch.tcl
 	cp $(ECO_RESULTS)/6_1_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_ORFS) ECO_DB=6_1_route.odb ECO_SPEF=6_1_route FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_route_extract
 	$(ECO_ORFS) ECO_INPUT=6_1_route ECO_OUTPUT=6_1_fill \
 	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/repair_patch.tcl RUN_LOG_NAME_STEM=6_1_repair
-	test -f $(ECO_RESULTS)/6_1_fill.odb
+	test -f $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
+	test -f $(ECO_RESULTS)/6_final.gds
 
 # Figures of the patch: cells and nets against the start database, and the
 # worst paths through the changed logic at SS and FF on its own extraction
-eco-figures:
+eco-figures: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/scripts/patch_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
 	openroad -no_splash -python -exit eco/scripts/patch_figures.py $(RESULTS)/6_final.odb $(ECO_RESULTS) \
 	  > $(ECO_LOGS)/6_final_figures.log 2>&1 || { cat $(ECO_LOGS)/6_final_figures.log; exit 1; }
@@ -295,18 +306,21 @@ eco-figures:
 
 # The views of the patched block by the block's own target, so that its
 # view scripts as they stand are the ones used
-eco-views: eco-route
-	$(MAKE) eco-figures
+eco-views: eco-figures
 	$(MAKE) write-views FLOW_VARIANT=$(ECO_VARIANT) VIEWS=$(ECO_VIEWS) NUM_CORES=$(ECO_CORES)
 
-# The patched block's sign-off, then the project's own checks on it
+# The patched block's own checks, then its sign-off; the verdict of both
+# decides the exit status.
 eco-signoff: eco-views
-	$(MAKE) eco-checks
-	signoff run signoff/imdc_eco1.toml -j $(ECO_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) eco-sources
+	status=0; \
+	$(MAKE) eco-checks || status=1; \
+	signoff run signoff/imdc_eco1.toml -j $(ECO_CORES) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 eco-checks:
 	openroad -no_splash -python -exit tools/check_floorplan.py $(ECO_RESULTS)/6_final.odb \
 	  --floorplan $(ECO_RESULTS)/2_floorplan.odb --chains $(ECO_RESULTS)/scan_chains.json --config flow/config.mk
 	openroad -no_splash -python -exit tools/check_slvt.py $(ECO_RESULTS)/6_final.odb
 	$(MAKE) scan-shift DATABASE=$(ECO_RESULTS)/6_final.odb CHECKS=$(CURDIR)/build/eco/checks
-	bash tools/four_state.sh --rtl $(ECO_SRC)/rtl --out build/eco/checks/four_state
+	bash tools/four_state.sh --rtl $(CURDIR)/$(ECO_SRC)/rtl --out $(CURDIR)/build/eco/checks/four_state

@@ -219,6 +219,7 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | `make signoff` | The full flow to GDS (with `eco`), the hand-off views, a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
 | `make views` | The flow to the final database, then `make write-views`: hand-off views into build/views (Liberty SS and FF, each in a session of its own corner, LEF, hand-off SDC per mode, GDS, netlist, SPEF), the floorplan checks with the abstract's M7 shapes against the reservation, and the hand-off SDC read-back (tools/check_handoff_sdc.py). About 2.5 minutes on a final database |
 | `make write-views` | The same views of the database that build/ holds, without running any flow stage |
+| `make eco-signoff` | ECO 1 (FLAGS write-one-to-clear, release 1.2) from the release's final database, at 4 threads (`ECO_CORES`): `eco-synth` (patched copy through the frozen synthesis settings, variant eco1), `eco-patch` (changed cones copied into the database, eco/scripts), `eco-route` (hold repair on the start's parasitics, new cells placed with every start cell locked, touched nets routed, extraction, repair on it, final report and GDS), `eco-figures`, `eco-views` (views into build/eco/views), `eco-checks` and a sign-off run of signoff/imdc_eco1.toml |
 | `python3 tests/gen_cases.py` | Regenerates the testbench cases from the reference model |
 
 `build/` is where every result goes; make it a link to a scratch folder if
