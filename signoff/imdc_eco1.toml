@@ -155,10 +155,11 @@ max    = 400
 figure = "cells_moved"
 max    = 0
 
-# Estimate before routing: 155 nets touched by the patch
+# Estimate before routing: 175 nets lose their wires, 155 touched by the
+# patch and 20 by the hold cells that route_patch.tcl adds.
 [[goal]]
 figure = "nets_rerouted"
-max    = 155
+max    = 175
 
 [[goal]]
 figure = "hold_slack_ns"

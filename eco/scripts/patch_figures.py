@@ -30,18 +30,13 @@ def cells(block):
 
 
 def wires(block):
-    # Count, length and box of each signal wire stand for its shapes.
+    # Entry count and length of each signal wire stand for its shapes.
     result = {}
     for net in block.getNets():
         if net.isSpecial():
             continue
         wire = net.getWire()
-        if wire is None:
-            result[net.getName()] = None
-            continue
-        box = wire.getBBox()
-        box = None if box is None else (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        result[net.getName()] = (wire.count(), wire.getLength(), box)
+        result[net.getName()] = None if wire is None else (wire.count(), wire.getLength())
     return result
 
 

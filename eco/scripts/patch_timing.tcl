@@ -36,12 +36,19 @@ foreach choice [dict get $patch clock_leaves] {
   lappend starts [get_pins -of_objects $cell -filter "is_clock==1"]
 }
 
+# Worst slack over every path group, in ps (the library's time unit)
 proc worst {type corner args} {
-  set paths [find_timing_paths -path_delay $type -corner $corner -group_path_count 1 {*}$args]
-  if {[llength $paths] == 0} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $type -corner $corner -group_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
     return "null"
   }
-  return [format %.1f [sta::time_sta_ui [get_property [lindex $paths 0] slack]]]
+  return [format %.1f $worst]
 }
 
 set figures [dict create]
