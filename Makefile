@@ -247,10 +247,11 @@ $(ECO_RESULTS)/1_2_yosys.v: $(wildcard $(ECO_PATCH_DIR)/*.patch) $(wildcard rtl/
 
 # The ECO starts from the release's final database, built by make final when
 # it is missing, and works in the ECO's own flow variant: the functional
-# patch (eco/scripts/find_cones.py, apply_patch.py), the hold repair,
-# placement and route of the touched nets (route_patch.tcl), extraction by
-# the block's own session (eco_extract.tcl), repair on those parasitics
-# (repair_patch.tcl), then the flow's final report and GDS stages.
+# patch (eco/scripts/find_cones.py, apply_patch.py), the hold repair and
+# placement (place_patch.tcl), the route of the touched nets
+# (route_patch.tcl), extraction by the block's own session
+# (eco_extract.tcl), repair on those parasitics (repair_patch.tcl), then
+# the flow's final report and GDS stages.
 ECO_VIEWS   := $(CURDIR)/build/eco/views
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
 
@@ -275,8 +276,15 @@ $(ECO_RESULTS)/6_0_patch.odb: $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb 
 
 eco-route: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_1_route.odb: $(ECO_RESULTS)/6_0_patch.odb eco/scripts/route_patch.tcl
-	$(ECO_ORFS) ECO_INPUT=6_0_patch ECO_OUTPUT=6_1_route ECO_START_SPEF=$(RESULTS)/6_final.spef \
+# The placed patch keeps its global route guides, so that the detailed
+# route, the longest step, can run again on its own.
+$(ECO_RESULTS)/6_1_place.odb: $(ECO_RESULTS)/6_0_patch.odb eco/scripts/place_patch.tcl
+	$(ECO_ORFS) ECO_INPUT=6_0_patch ECO_OUTPUT=6_1_place ECO_START_SPEF=$(RESULTS)/6_final.spef \
+	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/place_patch.tcl RUN_LOG_NAME_STEM=6_1_place
+	test -f $@
+
+$(ECO_RESULTS)/6_1_route.odb: $(ECO_RESULTS)/6_1_place.odb eco/scripts/route_patch.tcl
+	$(ECO_ORFS) ECO_INPUT=6_1_place ECO_OUTPUT=6_1_route \
 	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/route_patch.tcl RUN_LOG_NAME_STEM=6_1_route
 	test -f $@
 

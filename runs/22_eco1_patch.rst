@@ -55,7 +55,17 @@ hangs on ``clknet_1_1__leaf_axil_clk_regs`` (15.3 um) and joined chain 7
    tools/check_slvt.py                 8.1% SLVT (limit 28%)
    tools/scan_shift.py                 PASS, 1 min 52 s
    tools/four_state.sh (patched RTL)   PASS
+   signoff size, structure             PASS; 44,623 logic cells of 104,000 planned
+   signoff crossings                   PASS; clk and axil_clk related, timed together
+   signoff rtl (against patched RTL)   PASS; 6,885 next states, 84 outputs, 862 macro
+                                       inputs proved, 166 s
    ==================================  ===============================================
+
+A sign-off run of ``signoff/imdc_eco1.toml`` before the layout existed
+passed lock, design, bench (16 of 16 runs, 5,512 cycles a block pair),
+coverage (100% of lines and branches), mutants (93.3%, control 95.0%) and
+size; every layout and timing check failed on the missing final database,
+and record has no row for ``imdc_eco1`` until a run with ``--record``.
 
 Hold repair and placement
 -------------------------
@@ -69,6 +79,17 @@ endpoints and found no setup miss; the worst hold was then 9.7 ps, the
 start's own. The legalizer placed the 96 new cells with every start cell
 locked (0 moved, largest move 2.6 um). Before routing, 175 nets were
 estimated to be routed again (155 of the patch, 20 of the delay cells).
+
+These steps now stand in ``eco/scripts/place_patch.tcl``, which writes
+``6_1_place.odb`` with the guides of the incremental global route, so
+that the detailed route (``route_patch.tcl``) can run again on its own. In
+that database 18 of the patch's new nets had no guide, although their pins
+lie in different global route cells; moving their cells by a site and
+back in the session, or connecting a pin again, gave them none either. The
+placement session now gives each such net a box over its pins on M1 to M3,
+the shape that the global route gives a short net, and every one of the
+175 touched nets has guides. The interrupted route below ran before this
+change.
 
 Route
 -----
