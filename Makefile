@@ -278,7 +278,7 @@ eco-route: $(ECO_RESULTS)/6_final.odb
 
 # The placed patch keeps its global route guides, so that the detailed
 # route, the longest step, can run again on its own.
-$(ECO_RESULTS)/6_1_place.odb: $(ECO_RESULTS)/6_0_patch.odb eco/scripts/place_patch.tcl
+$(ECO_RESULTS)/6_1_place.odb: $(ECO_RESULTS)/6_0_patch.odb eco/scripts/place_patch.tcl eco/scripts/guides.tcl
 	$(ECO_ORFS) ECO_INPUT=6_0_patch ECO_OUTPUT=6_1_place ECO_START_SPEF=$(RESULTS)/6_final.spef \
 	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/place_patch.tcl RUN_LOG_NAME_STEM=6_1_place
 	test -f $@
@@ -290,7 +290,7 @@ $(ECO_RESULTS)/6_1_route.odb: $(ECO_RESULTS)/6_1_place.odb eco/scripts/route_pat
 
 # The block's extraction session loads its SDC under the global route's
 # name, so the routed patch's SDC is copied to that name for it.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_route.odb eco/scripts/repair_patch.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_route.odb eco/scripts/repair_patch.tcl eco/scripts/guides.tcl
 	cp $(ECO_RESULTS)/6_1_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_ORFS) ECO_DB=6_1_route.odb ECO_SPEF=6_1_route FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_route_extract

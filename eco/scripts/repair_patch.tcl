@@ -165,6 +165,8 @@ dict for {name net} $touched {
 }
 puts "repair_patch: [llength $added] cells added, $resized resized, $fill_removed fill cells cleared, [dict size $touched] nets touched"
 global_route -end_incremental
+source [file join [file dirname [info script]] guides.tcl]
+puts "repair_patch: guides made for [guide_bare_nets $block [dict keys $touched]] nets that the global route left without"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
