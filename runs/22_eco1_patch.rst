@@ -43,6 +43,9 @@ hangs on ``clknet_1_1__leaf_axil_clk_regs`` (15.3 um) and joined chain 7
 (0.0 um more). The chains hold 862 or 863 ``clk`` flops and 836
 ``axil_clk`` flops.
 
+The sign-off checks in the next table ran on a copy of
+``signoff/imdc_eco1.toml`` whose ``files.odb`` names the patch database.
+
 .. table:: Checks of the patch database (before routing).
 
    ==================================  ===============================================
@@ -134,6 +137,27 @@ stage's repair mends; the figures of the routed block are still to come.
    Hold, FF                    -15.8        -13.4           -15.8
    Hold, SS                    -7.1         -7.1            -7.1
    ==========================  ===========  ==============  ==========
+
+Step times
+----------
+
+The table lists each step's wall time at 4 threads.
+
+.. table:: Step times of run 22.
+
+   ============================================  ==============================
+   Step                                          Time
+   ============================================  ==============================
+   Synthesis of the patched copy (eco-synth)     2 min 41 s
+   find_cones.py                                 15 s
+   apply_patch.py                                4 s (10 s with the database)
+   place_patch.tcl (hold repair, placement)      1 min 18 s
+   route_patch.tcl (detailed route)              90 min, unfinished (pin access
+                                                 6 min, iterations of 40 and
+                                                 39 min, third cut off)
+   signoff frozen / equiv / rtl on the patch     107 s / 81 s / 166 s
+   tools/scan_shift.py                           1 min 52 s
+   ============================================  ==============================
 
 Not run
 -------
