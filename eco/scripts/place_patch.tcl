@@ -12,6 +12,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The patched netlist, as the functional patch left it
+write_verilog [file join $::env(RESULTS_DIR) $::env(ECO_INPUT).v]
+
 set block [ord::get_db_block]
 set handle [open [file join $::env(RESULTS_DIR) $::env(ECO_INPUT).json]]
 set patch [json::json2dict [read $handle]]
