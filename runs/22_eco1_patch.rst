@@ -123,20 +123,23 @@ little.
 Timing before routing
 ---------------------
 
-``eco/scripts/patch_timing.tcl`` on the patch database before the hold
-repair, with the start's SPEF and no parasitics on the patch's nets,
-gives these worst slacks (ps). The hold misses are those that the route
-stage's repair mends; the figures of the routed block are still to come.
+``eco/scripts/patch_timing.tcl`` was run on the patch database before the
+hold repair and on the placed database after it, each with the start's
+SPEF and no parasitics on the patch's nets. The table gives the worst
+slacks (ps) to the changed endpoints, from the new flops and over the
+whole block. The figures of the routed block are still to come.
 
-.. table:: Worst slack through the changed logic, estimate before the hold repair.
+.. table:: Worst slack through the changed logic before routing (estimates).
 
-   ==========================  ===========  ==============  ==========
-   Check                       To changed   From new flops  Whole block
-   ==========================  ===========  ==============  ==========
-   Setup, SS                   +26.9        +582.2          +5.5
-   Hold, FF                    -15.8        -13.4           -15.8
-   Hold, SS                    -7.1         -7.1            -7.1
-   ==========================  ===========  ==============  ==========
+   ==========  ==========  ==========  ==========  ==========  ==========  ==========
+   Check       Before the hold repair              After the hold repair
+   ----------  ----------------------------------  ----------------------------------
+   (ps)        To changed  From new    Block       To changed  From new    Block
+   ==========  ==========  ==========  ==========  ==========  ==========  ==========
+   Setup, SS   +26.9       +582.2      +5.5        +26.9       +554.0      +5.5
+   Hold, FF    -15.8       -13.4       -15.8       +10.7       +18.4       +9.7
+   Hold, SS    -7.1        -7.1        -7.1        +49.5       +49.5       +27.2
+   ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Step times
 ----------
