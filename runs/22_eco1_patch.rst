@@ -83,6 +83,24 @@ start's own. The legalizer placed the 96 new cells with every start cell
 locked (0 moved, largest move 2.6 um). Before routing, 175 nets were
 estimated to be routed again (155 of the patch, 20 of the delay cells).
 
+``eco/scripts/patch_figures.py`` on the placed database against the start
+gives the cell figures that routing leaves as they are:
+
+.. table:: Cells of the placed patch against the start.
+
+   ================  =====  ======================================================
+   Figure            Count  Detail
+   ================  =====  ======================================================
+   Cells added       96     74 gates of the new cones, 2 SDFHx1 flops, 20 HB4xp67
+                            delay cells (target at most 400)
+   Cells removed     22     gates of the old flag cones
+   Cells resized     0
+   Cells moved       0      start cells (target 0)
+   Fill removed      2,245  beside the new cells, filled again after the route
+   Nets to reroute   175    estimate before routing: 155 of the patch, 20 of the
+                            delay cells
+   ================  =====  ======================================================
+
 These steps now stand in ``eco/scripts/place_patch.tcl``, which writes
 ``6_1_place.odb`` with the guides of the incremental global route, so
 that the detailed route (``route_patch.tcl``) can run again on its own. In

@@ -91,7 +91,7 @@ def main():
         "cells_moved": len(moved),
         "fill_added": fill_added,
         "fill_removed": fill_removed,
-        "nets_estimated": len(patch["nets_touched"]),
+        "nets_estimated": route["nets_estimated"],
         "nets_rerouted_patch": route["nets_rerouted"],
         "nets_rerouted_repair": repair["nets_rerouted"],
         "nets_rerouted": len(rerouted),
@@ -114,7 +114,7 @@ def main():
     print(f"patch_figures: cells resized  {len(resized):6d}")
     print(f"patch_figures: cells moved    {len(moved):6d}")
     print(f"patch_figures: fill cells     {fill_added:6d} added, {fill_removed} removed")
-    print(f"patch_figures: nets rerouted  {len(rerouted):6d}  (estimate {len(patch['nets_touched'])})")
+    print(f"patch_figures: nets rerouted  {len(rerouted):6d}  (estimate before routing {route['nets_estimated']})")
     for key, value in timing.items():
         print(f"patch_figures: {key:28s} {value} ps")
     for key, value in figures["seconds"].items():
