@@ -9,7 +9,6 @@
 # nets, figures) into RESULTS_DIR. The start database is read, never written.
 
 import json
-import math
 import os
 import re
 import sys
@@ -19,7 +18,6 @@ import odb
 
 PREFIX = "eco1_"
 CLEARANCE_UM = 2.0
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 
 def fail(message):
