@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan place cts route eco final report signoff checks views write-views check-models test test-function test-place clean
+.PHONY: synth floorplan place cts route eco final report signoff checks views write-views check-models test test-function test-place test-eco clean
 
 # ---- Flow stages -----------------------------------------------------------
 
@@ -103,7 +103,7 @@ CI_VARIANT := ci
 CI_RESULTS := $(WORK_HOME)/results/asap7/imdc/$(CI_VARIANT)
 CI_OUT     := build/signoff
 
-test: test-function test-place
+test: test-function test-place test-eco
 
 # Model self-checks, then the testbench, its coverage and mutants on the RTL
 test-function:
@@ -111,6 +111,11 @@ test-function:
 	signoff run signoff/imdc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) four-state
 	bash tests/checks/four_state_test.sh
+
+# The patched copy of ECO 1, then its testbench runs
+test-eco:
+	$(MAKE) eco-sources
+	signoff run signoff/imdc_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1
 
 # Through global placement, then the placed database against its targets
 test-place:
@@ -251,7 +256,7 @@ eco-sources:
 	    *) echo "eco-sources: $$patch is not in ECO_PATCHES" >&2; exit 1 ;; esac; \
 	done
 	for name in $(ECO_PATCHES); do \
-	  test -f $(ECO_PATCH_DIR)/$$name.patch || continue; \
+	  test -f $(ECO_PATCH_DIR)/$$name.patch || { echo "eco-sources: $(ECO_PATCH_DIR)/$$name.patch is missing" >&2; exit 1; }; \
 	  echo "eco-sources: $(ECO_PATCH_DIR)/$$name.patch"; \
 	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -s \
 	    < $(ECO_PATCH_DIR)/$$name.patch || { echo "eco-sources: $$name.patch does not apply" >&2; exit 1; }; \

@@ -1,4 +1,4 @@
-Run 22: ECO 1 (FLAGS write-one-to-clear) on the final database of release 1.1.x
+Run 23: ECO 1 (FLAGS write-one-to-clear) on the final database of release 1.1.x
 ===============================================================================
 
 Release 1.2 adds the FLAGS write-one-to-clear function of the interface
@@ -164,7 +164,7 @@ Step times
 
 The table lists each step's wall time at 4 threads.
 
-.. table:: Step times of run 22.
+.. table:: Step times of run 23.
 
    ============================================  ==============================
    Step                                          Time

@@ -91,6 +91,24 @@ was 10.4 ps too late at SS and 4.9 ps at FF (integration notes, section 1,
 and design review, finding C8). A top built on the models of 1.0 or 1.1
 must time the paths from the block's outputs again.
 
+**Release 1.2 is in progress and not signed off.** It adds one function as
+an ECO on the released layout: a write to FLAGS clears the selected sticky
+flags (interface specification, section 4.5). The interface specification
+and the block specification already describe release 1.2 and say what
+1.1.x lacks. The RTL, model and testbench changes are patches in eco/,
+which `make eco-sources` applies to a copy under build/ while the frozen
+sources stay as they are. On that copy every testbench run passes (the
+nine of the block and three new FLAGS runs), with 100% line and branch
+coverage and 28 of 30 and 19 of 20 mutants killed. The functional patch on
+a copy of the final database adds 96 cells (74 gates, 2 scan flops, 20
+hold cells) and removes 22, moves no start cell, and passed `equiv`,
+`rtl`, `frozen`, the floorplan, scan shift and four-state checks on the
+placed patch. The detailed route of its 175 touched nets did not finish
+(runs/23_eco1_patch.rst), so the patched block has no parasitics, views
+or sign-off yet, and `make eco-signoff` has not run from the start as one
+command. Design review finding E1 (section 6), a fault of the released
+RTL that the ECO's review showed, is open.
+
 Release 1.1 changes the clock structure, the scan order, the hold repair
 and the ECO stage with the RTL unchanged (block specification, sections 5
 and 6, and the design review, section 4):
@@ -145,7 +163,7 @@ sign-off command.
 
 | View | File | In the repository |
 |---|---|---|
-| Timing models, SS and FF | imdc_SS.lib, imdc_FF.lib | views/, compared with the rebuilt ones by sign-off |
+| Timing models, SS and FF, late and early | imdc_SS.lib, imdc_SS_early.lib, imdc_FF.lib, imdc_FF_early.lib | views/, compared with the rebuilt ones by sign-off |
 | Abstract | imdc.lef | views/, compared by sign-off |
 | Hand-off constraints, per mode | imdc_func.sdc, imdc_shift.sdc | views/, compared by sign-off |
 | Layout | imdc.gds | built only |
@@ -155,7 +173,10 @@ sign-off command.
 Each hand-off SDC is written with every value resolved and read back with
 the netlist and SPEF in a fresh OpenSTA session, which fails on an
 unmatched object, an unconstrained endpoint or a missing clock. A copy with
-a port renamed is refused in every `make views`.
+a port renamed is refused in every `make views`. `make checks` instances
+each timing model pair alone in a top and compares every port's setup and
+hold slack with the block's own timing (`tools/check_models.py`, within
+1 ps at SS and FF).
 
 Known weaknesses:
 
@@ -218,7 +239,7 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: model self-checks, testbench and mutants through signoff, the flow through global placement, the placed-design checks and `signoff run --early` |
+| `make test` | The test command: model self-checks, testbench and mutants through signoff, the flow through global placement, the placed-design checks and `signoff run --early`, then the patched copy of ECO 1 and its twelve testbench runs |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, or hold is under 7 ps, it repairs slew, setup (5 ps margin) and hold (10 ps, with the kit's delay cells) with the extracted parasitics and routes again the nets of the added and changed cells, keeping every other wire (about 50 minutes); a setup miss left after that is repaired by flavor swaps, which need no route; `ECO_REPAIR=0` only reports (flow/scripts/eco_*) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
 | `make signoff` | The full flow to GDS (with `eco`), the hand-off views, a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
