@@ -7,7 +7,7 @@ Ilmenite-IMDC integration notes
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
 by the top level like a macro. These notes and the committed views describe
-release 1.1.2 (release run 22). Its layout, netlist and parasitics are
+release 1.1.2 (commit cdcc6a9, release run 22). Its layout, netlist and parasitics are
 those of releases 1.1 (commit a482d0f, release run 20) and 1.1.1 (commit
 9accb75, release run 21). Its timing models are written from the block's
 own port timing with its derates, in a late and an early model for each

@@ -40,6 +40,7 @@ measured before global and detailed routing.
    19   routed, ECO, sign-off run   +5.5         0           +6.4        0        0         50291  7440      19
    20   release run, PASS           +5.5         0           +6.4        0        0         50291  7440      20
    21   release run 1.1.1, PASS     +5.5         0           +6.4        0        0         50291  7440      21
+   22   release run 1.1.2, PASS     +5.5         0           +6.4        0        0         50291  7440      22
    23   ECO 1 patch, route unfin.   +5.5 est.    0           +9.7 est.   n/a      332 it.2  50365  n/a       23
    ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 

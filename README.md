@@ -13,8 +13,8 @@ level `imdc`, with six SRAM macros.
 
 ![Routed imdc](runs/routed_19.png)
 
-The routed block of run 19, which the release runs of releases 1.1 and
-1.1.1 (runs 20 and 21) rebuilt: reference banks in the north-west corner, observation banks in
+The routed block of run 19, which the release runs of releases 1.1, 1.1.1
+and 1.1.2 (runs 20, 21 and 22) rebuilt: reference banks in the north-west corner, observation banks in
 the south-west corner, the averaging banks in the east half.
 
 ## Targets and results
@@ -25,7 +25,9 @@ checkout of commit 9accb75: RTL to GDS with the ECO, the hand-off views,
 the sign-off command in both modes at SS, TT and FF, and the project's own
 checks, in 164 minutes at 12 threads. Its figures equal those of
 run 20, the release run of release 1.1, and of run 19, the routed run that
-gave the committed abstract and hand-off constraints.
+gave the committed layout. Run 22, the release run of release 1.1.2 from a
+clean checkout of commit cdcc6a9, rebuilt the same final DEF and gave the
+same figures (runs/22_release_run.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,16 +82,20 @@ hardened sub-block, and no fault is planted.
 
 ## Status
 
-**Release 1.1.1 is signed off and is the current release.** Run 21 gave
-SIGNOFF PASS at `imdc` at commit 9accb75, with every applicable check of
-the sign-off command passed in both modes at every corner, the rebuilt
-views equal to the committed ones, and every project check passed. The
-figures above are release 1.1.1's. Its layout is release 1.1's. Its timing
-models are written without the input driver, which the models of releases
-1.0 and 1.1 counted into every arc, so their clock-to-output from `clk`
-was 10.4 ps too late at SS and 4.9 ps at FF (integration notes, section 1,
-and design review, finding C8). A top built on the models of 1.0 or 1.1
-must time the paths from the block's outputs again.
+**Release 1.1.2 is signed off and is the current release.** Run 22 gave
+SIGNOFF PASS at `imdc` at commit cdcc6a9, with `lock` passed, every
+applicable check of the sign-off command passed in both modes at every
+corner, the seven rebuilt views equal to the committed ones, and every
+project check passed, the models' new accuracy check among them. Its
+layout is release 1.1's. Its timing models are written from the block's
+own timing of every port, with the derates, both pins' transitions and a
+late and an early model for each corner, and lie within 0.33 ps of the
+block's sign-off timing at all 568 port checks of each corner, where
+release 1.1.1's models were off by up to 27 ps (integration notes,
+section 1, and design review, findings C9 to C17). A top built on the
+models of 1.1.1 or earlier must time every path through the block's pins
+again. Release 1.1.1's models had already dropped the input driver that
+the models of 1.0 and 1.1 counted into every arc (finding C8).
 
 **Release 1.2 is in progress and not signed off.** It adds one function as
 an ECO on the released layout: a write to FLAGS clears the selected sticky
@@ -146,10 +152,13 @@ The design is flat, so no flat-timing script is needed.
 | 1.0 | a2581be | run 13, SIGNOFF PASS | First signed-off block |
 | 1.1 | a482d0f | run 20, SIGNOFF PASS | Scan chains walked again after the tree by clock leaf and derated hold figure, SRAM clock pins timed to their launch registers, a shared first clock buffer, late port register leaves fed higher, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells, an ECO that routes only the touched nets and ends with flavor swaps. 2,148 hold buffers, 50,291 cells, 7,440.2 um2, 67.17 mW |
 | 1.1.1 | 9accb75 | run 21, SIGNOFF PASS | Timing models written with ideal input drive, so the top counts its own driver once; the view script stops on any input with a transition. Layout, abstract and hand-off SDCs as 1.1 |
+| 1.1.2 | cdcc6a9 | run 22, SIGNOFF PASS | Timing models from the block's own port timing with its derates, tables of both pins' transitions, late and early models per corner, checked port by port against the block (within 0.33 ps); hand-off SDCs in a fixed order at any thread count; abstract with SYMMETRY X Y. Layout as 1.1 |
 
 To rebuild a release, check out its commit and run `make signoff` with
-`build/` empty (NUM_CORES=12). Release 1.1.1 (commit 9accb75) takes about
-two hours and 45 minutes; its release run is run 21 (runs/21_release_run.rst). Release
+`build/` empty (NUM_CORES=12). Release 1.1.2 (commit cdcc6a9) took three
+hours and 33 minutes with the machine shared for part of it; its release
+run is run 22 (runs/22_release_run.rst). Release 1.1.1 (commit 9accb75)
+takes about two hours and 45 minutes; its release run is run 21 (runs/21_release_run.rst). Release
 1.1 (commit a482d0f) takes about three hours and ten minutes; its release
 run is run 20 (runs/20_release_run.rst). Release 1.0
 (commit a2581be) takes about two hours; its release run is run 13
