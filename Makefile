@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan place cts route eco final report signoff checks views write-views check-models test test-function test-place test-eco clean
+.PHONY: synth floorplan place cts route eco final report signoff checks views write-views check-models test test-function test-place clean
 
 # ---- Flow stages -----------------------------------------------------------
 
@@ -103,7 +103,7 @@ CI_VARIANT := ci
 CI_RESULTS := $(WORK_HOME)/results/asap7/imdc/$(CI_VARIANT)
 CI_OUT     := build/signoff
 
-test: test-function test-place test-eco
+test: test-function test-place
 
 # Model self-checks, then the testbench, its coverage and mutants on the RTL
 test-function:
@@ -111,11 +111,6 @@ test-function:
 	signoff run signoff/imdc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) four-state
 	bash tests/checks/four_state_test.sh
-
-# The patched copy of ECO 1, then its testbench runs
-test-eco:
-	$(MAKE) eco-sources
-	signoff run signoff/imdc_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1
 
 # Through global placement, then the placed database against its targets
 test-place:
@@ -234,147 +229,3 @@ scan-shift:
 four-state:
 	bash tools/four_state.sh --out $(CHECKS)/four_state
 
-# ---- Functional ECO 1 ------------------------------------------------------
-
-# The frozen sources stay untouched. The ECO works on a copy with the
-# patches applied in the order below, each with no fuzz, and a patch in the
-# folder that the order does not name stops the build.
-ECO_PATCH_DIR ?= eco
-ECO_PATCHES   := rtl model tb
-ECO_SRC       := build/eco/src
-ECO_CORES     ?= 4
-
-.PHONY: eco-sources
-
-eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb sim model tests design.json $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	for patch in $(wildcard $(ECO_PATCH_DIR)/*.patch); do \
-	  case " $(ECO_PATCHES) " in *" $$(basename $$patch .patch) "*) ;; \
-	    *) echo "eco-sources: $$patch is not in ECO_PATCHES" >&2; exit 1 ;; esac; \
-	done
-	for name in $(ECO_PATCHES); do \
-	  test -f $(ECO_PATCH_DIR)/$$name.patch || { echo "eco-sources: $(ECO_PATCH_DIR)/$$name.patch is missing" >&2; exit 1; }; \
-	  echo "eco-sources: $(ECO_PATCH_DIR)/$$name.patch"; \
-	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -s \
-	    < $(ECO_PATCH_DIR)/$$name.patch || { echo "eco-sources: $$name.patch does not apply" >&2; exit 1; }; \
-	done
-
-# ---- ECO 1 synthesis -------------------------------------------------------
-
-# The patched copy goes through the frozen synthesis settings under a flow
-# variant of its own, so that its netlist can be compared register by
-# register with the release's 1_2_yosys.v.
-ECO_VARIANT := eco1
-ECO_RESULTS := $(WORK_HOME)/results/asap7/imdc/$(ECO_VARIANT)
-ECO_LOGS    := $(WORK_HOME)/logs/asap7/imdc/$(ECO_VARIANT)
-ECO_FILES    = $(addprefix $(CURDIR)/,$(shell python3 -c \
-  "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" eco/design.json))
-
-ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=$(ECO_VARIANT) \
-  NUM_CORES=$(ECO_CORES) \
-  DONT_USE_CELLS="$(DONT_USE_CELLS)"
-
-.PHONY: eco-synth eco-patch eco-route eco-figures eco-views eco-signoff eco-checks
-
-eco-synth: $(ECO_RESULTS)/1_2_yosys.v
-
-$(ECO_RESULTS)/1_2_yosys.v: $(wildcard $(ECO_PATCH_DIR)/*.patch) $(wildcard rtl/*.sv) eco/design.json
-	$(MAKE) eco-sources
-	rm -f $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil $@
-	$(ECO_ORFS) VERILOG_FILES="$(ECO_FILES)" $@
-
-# ---- ECO 1 layout ----------------------------------------------------------
-
-# The ECO starts from the release's final database, built by make final when
-# it is missing, and works in the ECO's own flow variant: the functional
-# patch (eco/scripts/find_cones.py, apply_patch.py), the hold repair and
-# placement (place_patch.tcl), the route of the touched nets
-# (route_patch.tcl), extraction by the block's own session
-# (eco_extract.tcl), repair on those parasitics (repair_patch.tcl), then
-# the flow's final report and GDS stages.
-ECO_VIEWS   := $(CURDIR)/build/eco/views
-ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
-
-$(RESULTS)/6_final.odb:
-	$(MAKE) final
-
-eco-patch: $(ECO_RESULTS)/6_0_patch.odb
-
-$(ECO_RESULTS)/6_0_patch.odb: $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb \
-    eco/scripts/find_cones.py eco/scripts/apply_patch.py
-	mkdir -p $(ECO_LOGS)
-	python3 eco/scripts/find_cones.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
-	  --final $(RESULTS)/6_final.v --liberty '$(ECO_LIBERTY)' --out $(ECO_RESULTS)/6_0_cones.json \
-	  > $(ECO_LOGS)/6_0_cones.log 2>&1 || { cat $(ECO_LOGS)/6_0_cones.log; exit 1; }
-	cat $(ECO_LOGS)/6_0_cones.log
-	openroad -no_splash -python -exit eco/scripts/apply_patch.py $(RESULTS)/6_final.odb \
-	  $(RESULTS)/scan_chains.json $(ECO_RESULTS)/6_0_cones.json $(ECO_RESULTS) \
-	  > $(ECO_LOGS)/6_0_patch.log 2>&1 || { cat $(ECO_LOGS)/6_0_patch.log; exit 1; }
-	cat $(ECO_LOGS)/6_0_patch.log
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_patch.sdc
-	cp $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/2_floorplan.odb
-
-eco-route: $(ECO_RESULTS)/6_final.odb
-
-# The placed patch keeps its global route guides, so that the detailed
-# route, the longest step, can run again on its own.
-$(ECO_RESULTS)/6_1_place.odb: $(ECO_RESULTS)/6_0_patch.odb eco/scripts/place_patch.tcl eco/scripts/guides.tcl
-	$(ECO_ORFS) ECO_INPUT=6_0_patch ECO_OUTPUT=6_1_place ECO_START_SPEF=$(RESULTS)/6_final.spef \
-	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/place_patch.tcl RUN_LOG_NAME_STEM=6_1_place
-	test -f $@
-
-$(ECO_RESULTS)/6_1_route.odb: $(ECO_RESULTS)/6_1_place.odb eco/scripts/route_patch.tcl
-	$(ECO_ORFS) ECO_INPUT=6_1_place ECO_OUTPUT=6_1_route \
-	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/route_patch.tcl RUN_LOG_NAME_STEM=6_1_route
-	test -f $@
-
-# The block's extraction session loads its SDC under the global route's
-# name, so the routed patch's SDC is copied to that name for it.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_route.odb eco/scripts/repair_patch.tcl eco/scripts/guides.tcl
-	cp $(ECO_RESULTS)/6_1_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(ECO_ORFS) ECO_DB=6_1_route.odb ECO_SPEF=6_1_route FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
-	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_route_extract
-	$(ECO_ORFS) ECO_INPUT=6_1_route ECO_OUTPUT=6_1_fill \
-	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/repair_patch.tcl RUN_LOG_NAME_STEM=6_1_repair
-	test -f $@
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report
-	$(ECO_ORFS) do-gds
-	test -f $(ECO_RESULTS)/6_final.gds
-
-# Figures of the patch: cells and nets against the start database, and the
-# worst paths through the changed logic at SS and FF on its own extraction
-eco-figures: $(ECO_RESULTS)/6_final.odb
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/scripts/patch_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
-	openroad -no_splash -python -exit eco/scripts/patch_figures.py $(RESULTS)/6_final.odb $(ECO_RESULTS) \
-	  > $(ECO_LOGS)/6_final_figures.log 2>&1 || { cat $(ECO_LOGS)/6_final_figures.log; exit 1; }
-	cat $(ECO_LOGS)/6_final_figures.log
-
-# The views of the patched block by the block's own target, so that its
-# view scripts as they stand are the ones used
-eco-views: eco-figures
-	$(MAKE) write-views FLOW_VARIANT=$(ECO_VARIANT) VIEWS=$(ECO_VIEWS) NUM_CORES=$(ECO_CORES)
-
-# The patched block's own checks, then its sign-off; the verdict of both
-# decides the exit status.
-eco-signoff: eco-views
-	$(MAKE) eco-sources
-	status=0; \
-	$(MAKE) eco-checks || status=1; \
-	signoff run signoff/imdc_eco1.toml -j $(ECO_CORES) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
-
-eco-checks:
-	openroad -no_splash -python -exit tools/check_floorplan.py $(ECO_RESULTS)/6_final.odb \
-	  --floorplan $(ECO_RESULTS)/2_floorplan.odb --chains $(ECO_RESULTS)/scan_chains.json --config flow/config.mk
-	openroad -no_splash -python -exit tools/check_slvt.py $(ECO_RESULTS)/6_final.odb
-	$(MAKE) scan-shift DATABASE=$(ECO_RESULTS)/6_final.odb CHECKS=$(CURDIR)/build/eco/checks
-	bash tools/four_state.sh --rtl $(CURDIR)/$(ECO_SRC)/rtl --out $(CURDIR)/build/eco/checks/four_state

@@ -75,7 +75,10 @@
       "+test=closed_loop",
       "+test=core_reset",
       "+test=axil_reset",
-      "+test=config"
+      "+test=config",
+      "+test=flags_strobe",
+      "+test=flags_timing",
+      "+test=flags_reset"
     ]
   },
   "spec": "doc/imdc.rst",

@@ -402,6 +402,11 @@ class Engine:
                 self.load_toggle ^= 1
             if command & CMD_CLEAR:
                 self.clear_toggle ^= 1
+        elif address == ADDR_FLAGS:
+            selected = merge(0, data, strobe)
+            self.pr_zero = [flag and not selected >> t & 1 for t, flag in enumerate(self.pr_zero)]
+            self.coef_saturated = [flag and not selected >> (8 + t) & 1 for t, flag in enumerate(self.coef_saturated)]
+            self.avg_saturated = self.avg_saturated and not selected >> 16 & 1
         elif address == ADDR_COUNT:
             shadow.count_log2 = clamp(merge(shadow.count_log2, data, strobe) & 7, 1, 6)
         elif address == ADDR_DELAY:

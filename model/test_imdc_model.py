@@ -297,6 +297,33 @@ def test_register_defaults_and_rules():
     assert engine.read(m.ADDR_CMD) == 0 and engine.read(0x800) == 0
 
 
+def test_flags_write_one_to_clear():
+    engine = m.Engine()
+    engine.pr_zero = [True] * m.TERMS
+    engine.coef_saturated = [True] * m.TERMS
+    engine.avg_saturated = True
+    engine.write(m.ADDR_FLAGS, 0xFFFF0081, strobe=0b1101)
+    assert engine.read(m.ADDR_FLAGS) == 0x0FF7E
+    engine.write(m.ADDR_FLAGS, 0xFFFFFFFF, strobe=0b0000)
+    assert engine.read(m.ADDR_FLAGS) == 0x0FF7E
+    engine.write(m.ADDR_FLAGS, 0x0000FF00, strobe=0b0010)
+    assert engine.read(m.ADDR_FLAGS) == 0x0007E
+    assert engine.read(m.ADDR_COUNT) == 1 and engine.read(m.ADDR_STATUS) == 0
+
+
+def test_flags_write_keeps_the_average():
+    engine = m.Engine()
+    engine.configure(count_log2=1, term_en=1, ranges=[(0, 511)])
+    engine.set_enable(1)
+    block = noise_block(8, 8000)
+    assert engine.run_average([(block, block)]) is None
+    engine.avg_saturated = True
+    engine.write(m.ADDR_FLAGS, 1 << 16)
+    assert engine.read(m.ADDR_FLAGS) == 0 and engine.pair == 1
+    assert engine.run_average([(block, block)]) is not None
+    assert engine.read(m.ADDR_UPDATE_COUNT) == 1
+
+
 def test_load_and_send_sequence():
     engine = m.Engine()
     engine.load([(3, -4)] + [(0, 0)] * 7)

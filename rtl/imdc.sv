@@ -56,6 +56,9 @@ module imdc #(
   logic                  clear_toggle;
   logic                  load_copy;
   logic                  clear_copy;
+  logic                  flags_toggle;
+  logic                  flags_copy;
+  logic [16:0]           flags_mask;
   logic [2:0]            cfg_count_log2;
   logic [6:0]            cfg_delay;
   logic [7:0]            cfg_term_en;
@@ -174,9 +177,12 @@ module imdc #(
     .term_acc       (term_acc),
     .load_copy      (load_copy),
     .clear_copy     (clear_copy),
+    .flags_copy     (flags_copy),
     .enable         (enable),
     .load_toggle    (load_toggle),
     .clear_toggle   (clear_toggle),
+    .flags_toggle   (flags_toggle),
+    .flags_mask     (flags_mask),
     .cfg_count_log2 (cfg_count_log2),
     .cfg_delay      (cfg_delay),
     .cfg_term_en    (cfg_term_en),
@@ -198,6 +204,8 @@ module imdc #(
     .enable              (enable),
     .load_toggle         (load_toggle),
     .clear_toggle        (clear_toggle),
+    .flags_toggle        (flags_toggle),
+    .flags_mask          (flags_mask),
     .cfg_count_log2      (cfg_count_log2),
     .cfg_delay           (cfg_delay),
     .cfg_term_en         (cfg_term_en),
@@ -206,6 +214,7 @@ module imdc #(
     .cfg_last            (cfg_last),
     .load_copy           (load_copy),
     .clear_copy          (clear_copy),
+    .flags_copy          (flags_copy),
     .discard             (discard),
     .pair_start          (pair_start),
     .abandon             (abandon),

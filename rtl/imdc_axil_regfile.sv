@@ -40,10 +40,13 @@ module imdc_axil_regfile #(
   input  logic [7:0][3:0][41:0] term_acc,
   input  logic                  load_copy,
   input  logic                  clear_copy,
+  input  logic                  flags_copy,
 
   output logic                  enable,
   output logic                  load_toggle,
   output logic                  clear_toggle,
+  output logic                  flags_toggle,
+  output logic [16:0]           flags_mask,
   output logic [2:0]            cfg_count_log2,
   output logic [6:0]            cfg_delay,
   output logic [7:0]            cfg_term_en,
@@ -60,6 +63,7 @@ module imdc_axil_regfile #(
 
   localparam logic [9:0]  ADDRESS_CTRL    = 10'h000;
   localparam logic [9:0]  ADDRESS_CMD     = 10'h001;
+  localparam logic [9:0]  ADDRESS_FLAGS   = 10'h003;
   localparam logic [9:0]  ADDRESS_COUNT   = 10'h004;
   localparam logic [9:0]  ADDRESS_DELAY   = 10'h005;
   localparam logic [9:0]  ADDRESS_TERM_EN = 10'h006;
@@ -81,6 +85,7 @@ module imdc_axil_regfile #(
   logic        commit;
   logic        load_command;
   logic        clear_command;
+  logic        flags_write;
 
   logic [2:0]      count_shadow;
   logic [6:0]      delay_shadow;
@@ -167,6 +172,8 @@ module imdc_axil_regfile #(
   assign commit        = command_write & write_data[0];
   assign load_command  = command_write & write_data[1];
   assign clear_command = command_write & write_data[2];
+  assign flags_write   = write_strobe & (write_address == ADDRESS_FLAGS);
+  assign flags_mask    = 17'(merge_bytes(32'd0, write_data, write_bytes));
 
   // An axil reset alone takes the core copies, so no command is issued. With
   // both domains in reset the toggles clear and the core copies follow them.
@@ -175,12 +182,16 @@ module imdc_axil_regfile #(
     if (reset) begin
       load_toggle  <= load_copy & ~core_in_reset;
       clear_toggle <= clear_copy & ~core_in_reset;
+      flags_toggle <= flags_copy & ~core_in_reset;
     end else begin
       if (load_command && !load_pending) begin
         load_toggle <= ~load_toggle;
       end
       if (clear_command && !clear_pending) begin
         clear_toggle <= ~clear_toggle;
+      end
+      if (flags_write) begin
+        flags_toggle <= ~flags_toggle;
       end
     end
   end

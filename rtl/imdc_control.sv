@@ -10,6 +10,8 @@ module imdc_control (
   input  logic                  enable,
   input  logic                  load_toggle,
   input  logic                  clear_toggle,
+  input  logic                  flags_toggle,
+  input  logic [16:0]           flags_mask,
   input  logic [2:0]            cfg_count_log2,
   input  logic [6:0]            cfg_delay,
   input  logic [7:0]            cfg_term_en,
@@ -18,6 +20,7 @@ module imdc_control (
   input  logic [7:0][8:0]       cfg_last,
   output logic                  load_copy,
   output logic                  clear_copy,
+  output logic                  flags_copy,
 
   output logic                  discard,
   output logic                  pair_start,
@@ -86,6 +89,8 @@ module imdc_control (
 
   logic        load_pending;
   logic        clear_pending;
+  logic        flags_pending;
+  logic [16:0] flags_cleared;
   logic        settle_over;
   logic        apply_load;
   logic        last_pair;
@@ -318,8 +323,17 @@ module imdc_control (
   // Sticky flags
   // ==========================================================================
 
+  // A FLAGS write crosses as the commands do. Its mask comes straight from
+  // the register file's write data, which holds until the response is taken.
+  always_ff @(posedge clk) begin
+    flags_copy <= flags_toggle;
+  end
+
+  assign flags_pending = flags_toggle ^ flags_copy;
+  assign flags_cleared = flags_mask & {17{flags_pending}};
+
   // A flag raised in the cycle of a clear survives it.
-  assign flag_event = clear_pending | (|pr_zero) | (|coef_saturated) | avg_saturated;
+  assign flag_event = clear_pending | flags_pending | (|pr_zero) | (|coef_saturated) | avg_saturated;
 
   imdc_clock_gate u_flag_gate (
     .clk         (clk),
@@ -338,9 +352,9 @@ module imdc_control (
       flag_coef_saturated <= coef_saturated;
       flag_avg_saturated  <= avg_saturated;
     end else begin
-      flag_pr_zero        <= flag_pr_zero | pr_zero;
-      flag_coef_saturated <= flag_coef_saturated | coef_saturated;
-      flag_avg_saturated  <= flag_avg_saturated | avg_saturated;
+      flag_pr_zero        <= (flag_pr_zero & ~flags_cleared[7:0]) | pr_zero;
+      flag_coef_saturated <= (flag_coef_saturated & ~flags_cleared[15:8]) | coef_saturated;
+      flag_avg_saturated  <= (flag_avg_saturated & ~flags_cleared[16]) | avg_saturated;
     end
   end
 

@@ -193,6 +193,7 @@ module imdc_tb;
   // ==========================================================================
 
   string        test_name;
+  string        case_folder;
   string        case_path;
 
   logic [63:0]  block_memory [MAX_BLOCKS * BLOCK_BEATS];
@@ -203,6 +204,8 @@ module imdc_tb;
   longint       entry_second [MAX_ENTRIES + 1];
   longint       entry_third  [MAX_ENTRIES + 1];
   longint       marker_cycle [MAX_ENTRIES + 1];
+  longint       entry_end    [2][MAX_ENTRIES + 1];
+  longint       sync_release [MAX_ENTRIES + 1];
   int           entry_total;
 
   task automatic load_stream_program();
@@ -238,6 +241,9 @@ module imdc_tb;
       entry_second[entry_total] = second;
       entry_third[entry_total]  = third;
       marker_cycle[entry_total] = -1;
+      entry_end[0][entry_total] = -1;
+      entry_end[1][entry_total] = -1;
+      sync_release[entry_total] = -1;
       entry_total++;
     end
     $fclose(file);
@@ -441,9 +447,12 @@ module imdc_tb;
   endfunction
 
   function automatic bit sync_done(input int entry);
+    int phase;
     if (entry_first[entry] == 0) return releases >= int'(entry_second[entry]);
     if (updates_done < int'(entry_first[entry])) return 1'b0;
-    return cycle - update_cycle >= entry_second[entry] + SETTLE_MARGIN;
+    if (cycle - update_cycle < entry_second[entry] + SETTLE_MARGIN) return 1'b0;
+    phase = release_phase(entry_third[entry]);
+    return phase == 2 || phase == int'(cycle % 2);
   endfunction
 
   function automatic void source_tick(input int stream);
@@ -464,6 +473,7 @@ module imdc_tb;
       end
       source_count[stream]++;
       if (entry_kind[entry] != KIND_SYNC && source_count[stream] == BLOCK_BEATS) begin
+        entry_end[stream][entry] = cycle;
         source_entry[stream]++;
         source_count[stream] = 0;
       end
@@ -473,6 +483,7 @@ module imdc_tb;
     // next beat
     if (!source_valid[stream]) begin
       while (entry_kind[source_entry[stream]] == KIND_SYNC && sync_done(source_entry[stream])) begin
+        if (stream == 0) sync_release[source_entry[stream]] = cycle;
         source_entry[stream]++;
         source_count[stream] = 0;
       end
@@ -669,6 +680,10 @@ module imdc_tb;
     if (core_low_cycles >= 2 * RESET_LATENCY && (awready || wready)) begin
       fail_once(2, "write accepted while the core is in reset");
     end
+    if (timed_busy && cycle >= timed_start) begin
+      timed_tick();
+      return;
+    end
 
     // write transfers at the last edge
     if (aw_fire) begin
@@ -740,6 +755,592 @@ module imdc_tb;
   endfunction
 
   // ==========================================================================
+  // Timed accesses
+  // ==========================================================================
+
+  // A timed run replaces the master for a planned number of axil_clk ticks.
+  // Tick n is the falling clk edge at cycle timed_start + 2n, and what it
+  // drives is sampled at core edge timed_start + 2n + 1. Edges are recorded
+  // as core edge numbers, so one axil_clk cycle is two.
+  localparam int     FOLLOW   = 'hFFFF;
+  localparam int     NONE     = -1;
+  localparam longint ANY_EDGE = 'h7FFF;
+
+  bit           timed_busy;
+  longint       timed_start;
+  int           timed_length;
+  bit           timed_strict;
+
+  int           plan_aw      [2];
+  int           plan_w       [2];
+  logic [11:0]  plan_waddr   [2];
+  logic [31:0]  plan_wdata   [2];
+  logic [3:0]   plan_wstrb   [2];
+  int           plan_ar;
+  logic [11:0]  plan_raddr;
+  int           plan_bready;
+  int           plan_core_fall;
+  int           plan_core_rise;
+  int           plan_axil_fall;
+  int           plan_axil_rise;
+  int           plan_master_lag;
+  int           plan_writes;
+
+  longint       edge_aw      [2];
+  longint       edge_w       [2];
+  longint       edge_bvalid  [2];
+  longint       edge_b       [2];
+  logic [1:0]   timed_bresp  [2];
+  longint       edge_ar;
+  longint       edge_rvalid;
+  longint       edge_r;
+  logic [31:0]  timed_rdata;
+  logic [1:0]   timed_rresp;
+
+  int           timed_write;
+  bit           aw_given     [2];
+  bit           w_given      [2];
+  bit           write_dropped;
+  bit           ar_given;
+  bit           timed_aw_fire;
+  bit           timed_w_fire;
+  bit           timed_ar_fire;
+  bit           timed_b_fire;
+  bit           timed_r_fire;
+
+  // probe reads of FLAGS, one every PROBE_TICKS ticks
+  localparam int PROBE_TICKS = 4;
+  bit           probe_on;
+  int           probe_update;
+  logic [31:0]  probe_mask;
+  longint       probe_anchor;
+  int           probe_phase;
+
+  function automatic void timed_plan_clear();
+    for (int n = 0; n < 2; n++) begin
+      plan_aw[n]    = NONE;
+      plan_w[n]     = NONE;
+      plan_waddr[n] = '0;
+      plan_wdata[n] = '0;
+      plan_wstrb[n] = '0;
+    end
+    plan_ar         = NONE;
+    plan_raddr      = '0;
+    plan_bready     = 0;
+    plan_core_fall  = NONE;
+    plan_core_rise  = NONE;
+    plan_axil_fall  = NONE;
+    plan_axil_rise  = NONE;
+    plan_master_lag = 2;
+    plan_writes     = 0;
+    probe_on        = 1'b0;
+  endfunction
+
+  initial begin
+    timed_busy   = 1'b0;
+    timed_start  = 0;
+    timed_length = 0;
+    timed_strict = 1'b0;
+    timed_plan_clear();
+  end
+
+  function automatic longint later_edge(input longint first, input longint second);
+    return (first > second) ? first : second;
+  endfunction
+
+  // edge A of a write: the later of its AW and W transfers
+  function automatic longint write_edge(input int index);
+    if (edge_aw[index] < 0 || edge_w[index] < 0) return -1;
+    return later_edge(edge_aw[index], edge_w[index]);
+  endfunction
+
+  function automatic void timed_core();
+    longint offset;
+    offset = cycle - timed_start;
+    if (offset == longint'(plan_core_fall)) rst_n = 1'b0;
+    if (offset == longint'(plan_core_rise)) rst_n = 1'b1;
+  endfunction
+
+  function automatic void present_write(input int index, input int tick);
+    if (write_dropped) return;
+    if (!aw_given[index] && plan_aw[index] != NONE && (plan_aw[index] == FOLLOW || tick >= plan_aw[index])) begin
+      awaddr          = plan_waddr[index];
+      awvalid         = 1'b1;
+      aw_given[index] = 1'b1;
+      if (timed_strict && plan_aw[index] != FOLLOW && !awready) begin
+        fail($sformatf("timed write %0d: awready low at its planned edge %0d", index, cycle + 1));
+      end
+    end
+    if (!w_given[index] && plan_w[index] != NONE && (plan_w[index] == FOLLOW || tick >= plan_w[index])) begin
+      wdata          = plan_wdata[index];
+      wstrb          = plan_wstrb[index];
+      wvalid         = 1'b1;
+      w_given[index] = 1'b1;
+      if (timed_strict && plan_w[index] != FOLLOW && !wready) begin
+        fail($sformatf("timed write %0d: wready low at its planned edge %0d", index, cycle + 1));
+      end
+    end
+  endfunction
+
+  function automatic void timed_tick();
+    int tick;
+    bit master_reset;
+    tick = int'((cycle - timed_start) / 2);
+
+    // transfers at the last edge, the response first
+    if (timed_b_fire) begin
+      edge_b[timed_write] = cycle - 1;
+      timed_write++;
+    end
+    if (timed_aw_fire) begin
+      edge_aw[timed_write] = cycle - 1;
+      awvalid = 1'b0;
+    end
+    if (timed_w_fire) begin
+      edge_w[timed_write] = cycle - 1;
+      wvalid = 1'b0;
+    end
+    if (timed_ar_fire) begin
+      edge_ar = cycle - 1;
+      arvalid = 1'b0;
+    end
+    if (timed_r_fire) edge_r = cycle - 1;
+    if (bvalid && timed_write < plan_writes && edge_bvalid[timed_write] < 0) begin
+      edge_bvalid[timed_write] = cycle - 1;
+      timed_bresp[timed_write] = bresp;
+    end
+    if (rvalid && edge_rvalid < 0) begin
+      edge_rvalid = cycle - 1;
+      timed_rdata = rdata;
+      timed_rresp = rresp;
+    end
+
+    // a probe read completes, and the next one starts on its own tick
+    if (probe_on && timed_r_fire) probe_record();
+    if (probe_on && tick % PROBE_TICKS == 0) begin
+      if (updates_done >= probe_update) begin
+        timed_length = tick;
+      end else begin
+        edge_ar     = -1;
+        edge_rvalid = -1;
+        edge_r      = -1;
+        ar_given    = 1'b0;
+        plan_ar     = tick;
+      end
+    end
+
+    // AXI4-Lite reset pin, and the master's own reset after its lag
+    if (tick == plan_axil_fall) axil_rst_n = 1'b0;
+    if (tick == plan_axil_rise) axil_rst_n = 1'b1;
+    master_reset = plan_axil_fall != NONE && tick >= plan_axil_fall + plan_master_lag
+                   && (plan_axil_rise == NONE || tick < plan_axil_rise);
+
+    // A write presented before the master's reset is abandoned by it
+    if (master_reset) begin
+      awvalid = 1'b0;
+      wvalid  = 1'b0;
+      arvalid = 1'b0;
+      bready  = 1'b0;
+      rready  = 1'b0;
+      if (timed_write < plan_writes && (aw_given[timed_write] || w_given[timed_write])) write_dropped = 1'b1;
+    end else begin
+      if (timed_write < plan_writes) present_write(timed_write, tick);
+      if (!ar_given && plan_ar != NONE && tick >= plan_ar) begin
+        araddr   = plan_raddr;
+        arvalid  = 1'b1;
+        ar_given = 1'b1;
+        if (timed_strict && !arready) begin
+          fail($sformatf("timed read: arready low at its planned edge %0d", cycle + 1));
+        end
+      end
+      bready = plan_bready != NONE && tick >= plan_bready;
+      rready = 1'b1;
+    end
+
+    // end of the run
+    if (tick >= timed_length) begin
+      if (awvalid || wvalid || arvalid) begin
+        fail($sformatf("timed run ended with AW %0d, W %0d, AR %0d still waiting", awvalid, wvalid, arvalid));
+      end
+      if (bvalid && bready) fail("timed run ended with a response being taken");
+      awvalid       = 1'b0;
+      wvalid        = 1'b0;
+      arvalid       = 1'b0;
+      bready        = 1'b0;
+      rready        = 1'b0;
+      timed_aw_fire = 1'b0;
+      timed_w_fire  = 1'b0;
+      timed_ar_fire = 1'b0;
+      timed_b_fire  = 1'b0;
+      timed_r_fire  = 1'b0;
+      probe_on      = 1'b0;
+      timed_busy    = 1'b0;
+      return;
+    end
+
+    // the next write may be presented while the response is taken
+    timed_b_fire = bvalid && bready && timed_write < plan_writes;
+    if (timed_b_fire && timed_write + 1 < plan_writes && plan_aw[timed_write + 1] == FOLLOW) begin
+      present_write(timed_write + 1, tick);
+    end
+    timed_aw_fire = awvalid && awready;
+    timed_w_fire  = wvalid && wready;
+    timed_ar_fire = arvalid && arready;
+    timed_r_fire  = rvalid && rready;
+  endfunction
+
+  task automatic timed_run(input longint start, input int length, input bit strict);
+    if (start % 2 != 0 || start < cycle + 2) begin
+      fail($sformatf("timed run cannot start at cycle %0d", start));
+      return;
+    end
+    for (int n = 0; n < 2; n++) begin
+      edge_aw[n]     = -1;
+      edge_w[n]      = -1;
+      edge_bvalid[n] = -1;
+      edge_b[n]      = -1;
+      timed_bresp[n] = '0;
+    end
+    edge_ar       = -1;
+    edge_rvalid   = -1;
+    edge_r        = -1;
+    timed_rdata   = '0;
+    timed_rresp   = '0;
+    timed_write   = 0;
+    aw_given      = '{1'b0, 1'b0};
+    w_given       = '{1'b0, 1'b0};
+    write_dropped = 1'b0;
+    ar_given      = 1'b0;
+    timed_aw_fire = 1'b0;
+    timed_w_fire  = 1'b0;
+    timed_ar_fire = 1'b0;
+    timed_b_fire  = 1'b0;
+    timed_r_fire  = 1'b0;
+    timed_start   = start;
+    timed_length  = length;
+    timed_strict  = strict;
+    timed_busy    = 1'b1;
+    while (timed_busy) @(negedge clk);
+  endtask
+
+  function automatic longint next_tick_cycle();
+    return (cycle % 2 == 0) ? cycle + 2 : cycle + 3;
+  endfunction
+
+  // ---- Checks of a timed run -----------------------------------------------
+
+  function automatic void check_timed_read(input int index, input longint relative, input logic [31:0] expected,
+                                           input logic [31:0] mask);
+    longint edge_a;
+    edge_a = write_edge(index);
+    if (edge_ar < 0 || edge_rvalid < 0) begin
+      fail("timed read not completed");
+      return;
+    end
+    if (relative != ANY_EDGE && edge_ar != edge_a + 2 * relative) begin
+      fail($sformatf("timed read at edge %0d, planned %0d axil_clk edges from A = %0d", edge_ar, relative, edge_a));
+      return;
+    end
+    if (edge_rvalid != edge_ar + 4) begin
+      fail($sformatf("rvalid rose at edge %0d for a read at edge %0d", edge_rvalid, edge_ar));
+    end
+    if (timed_rresp != 2'b00) fail($sformatf("rresp %0d on a timed read", timed_rresp));
+    if (((timed_rdata ^ expected) & mask) != 0) begin
+      fail($sformatf("timed read of %03x %0d axil_clk edges from A gave %08x, expected %08x under mask %08x",
+                     plan_raddr, (edge_ar - edge_a) / 2, timed_rdata, expected, mask));
+    end
+  endfunction
+
+  // Kind 1: performed at A+1 and taken. 2: performed at A+1, response left
+  // to the reset. 0: dropped, bvalid never rose.
+  function automatic void check_timed_response(input int index, input int kind);
+    longint edge_a;
+    edge_a = write_edge(index);
+    if (kind == 0) begin
+      if (edge_bvalid[index] >= 0) begin
+        fail($sformatf("timed write %0d: bvalid rose at edge %0d, the write should be dropped", index, edge_bvalid[index]));
+      end
+      return;
+    end
+    if (edge_a < 0) begin
+      fail($sformatf("timed write %0d: AW at %0d, W at %0d, not both transferred", index, edge_aw[index], edge_w[index]));
+      return;
+    end
+    if (edge_bvalid[index] != edge_a + 2) begin
+      fail($sformatf("timed write %0d: bvalid rose at edge %0d, expected A+1 = %0d", index, edge_bvalid[index], edge_a + 2));
+    end
+    if (timed_bresp[index] != 2'b00) fail($sformatf("timed write %0d: bresp %0d", index, timed_bresp[index]));
+    if (kind == 1 && edge_b[index] < 0) fail($sformatf("timed write %0d: response not taken", index));
+  endfunction
+
+  // no AW or W transfer at an edge at which the core is in reset
+  function automatic void check_timed_hold(input int index);
+    longint first;
+    longint last;
+    first = timed_start + plan_core_fall + 3;
+    last  = timed_start + plan_core_rise + 2;
+    if ((edge_aw[index] >= first && edge_aw[index] <= last) || (edge_w[index] >= first && edge_w[index] <= last)) begin
+      fail($sformatf("timed write %0d: AW at %0d or W at %0d while the core is in reset (edges %0d to %0d)",
+                     index, edge_aw[index], edge_w[index], first, last));
+    end
+  endfunction
+
+  function automatic void check_timed_gap();
+    if (write_edge(1) < write_edge(0) + 6) begin
+      fail($sformatf("second write at edge %0d, less than three axil_clk cycles after the first at %0d",
+                     write_edge(1), write_edge(0)));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Flag events
+  // ==========================================================================
+
+  // Reads show a flag raised at core edge E from the read at edge E-1 on,
+  // which fixes E to one of two edges. Averages whose last beat falls on
+  // either clock phase resolve it, because the engine's latency from that
+  // beat is the same in both.
+  localparam int FLAG_BITS = 17;
+
+  longint       first_set    [2][FLAG_BITS];
+  longint       last_clear   [2][FLAG_BITS];
+  longint       flag_offset  [FLAG_BITS];
+  logic [31:0]  located_mask;
+  int           release_shift;
+
+  initial begin
+    located_mask  = '0;
+    release_shift = -1;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int index = 0; index < FLAG_BITS; index++) begin
+        first_set[phase][index]  = 64'h7FFF_FFFF;
+        last_clear[phase][index] = -64'h7FFF_FFFF;
+      end
+    end
+  end
+
+  // Phase of the cycle at which a sync entry releases its block: 2 for any,
+  // 0x10 + p for phase p, and 0x1000 + 16 * flag + gap for the phase that
+  // puts a write at E - gap on an axil_clk edge, E being the flag's event.
+  function automatic int release_phase(input longint code);
+    int flag;
+    int gap;
+    int anchor_phase;
+    if (code == 0) return 2;
+    if (code < 'h1000) return int'(code % 2);
+    flag = int'((code >> 4) % 32);
+    gap  = int'(code % 16);
+    if (!located_mask[flag] || release_shift < 0) begin
+      fail($sformatf("phase for flag %0d requested before it was located", flag));
+      return 2;
+    end
+    anchor_phase = int'((1 + gap + flag_offset[flag]) % 2);
+    return (anchor_phase + release_shift) % 2;
+  endfunction
+
+  // last beat of a pair entry, taken on both streams
+  task automatic wait_pair_end(input int entry, output longint anchor);
+    while (entry_end[0][entry] < 0 || entry_end[1][entry] < 0) @(negedge clk);
+    anchor = later_edge(entry_end[0][entry], entry_end[1][entry]);
+  endtask
+
+  function automatic void learn_shift(input int entry, input longint anchor);
+    int sync;
+    int shift;
+    sync = entry;
+    while (sync > 0 && entry_kind[sync] != KIND_SYNC) sync--;
+    if (sync_release[sync] < 0) begin
+      fail($sformatf("no release recorded before entry %0d", entry));
+      return;
+    end
+    shift = int'((anchor - sync_release[sync]) % 2);
+    if (release_shift >= 0 && shift != release_shift) begin
+      fail("engine latency from the block release changed its clock phase");
+    end
+    release_shift = shift;
+  endfunction
+
+  function automatic void probe_record();
+    longint relative;
+    relative = edge_ar - probe_anchor;
+    if (timed_rresp != 2'b00) fail("rresp not OKAY on a probe read");
+    if ((timed_rdata & ~probe_mask) != 0) begin
+      fail($sformatf("probe read at edge %0d gave FLAGS %08x, outside %08x", edge_ar, timed_rdata, probe_mask));
+    end
+    for (int index = 0; index < FLAG_BITS; index++) begin
+      if (probe_mask[index]) begin
+        if (timed_rdata[index] && relative < first_set[probe_phase][index]) begin
+          first_set[probe_phase][index] = relative;
+        end
+        if (!timed_rdata[index] && relative > last_clear[probe_phase][index]) begin
+          last_clear[probe_phase][index] = relative;
+        end
+      end
+    end
+  endfunction
+
+  // Reads of FLAGS every PROBE_TICKS ticks from the end of a pair until an
+  // update has been received, the first one offset by a number of ticks
+  task automatic locate_flags(input int entry, input int offset, input int update, input logic [31:0] mask);
+    longint anchor;
+    wait_pair_end(entry, anchor);
+    learn_shift(entry, anchor);
+    timed_plan_clear();
+    probe_on     = 1'b1;
+    probe_update = update;
+    probe_mask   = mask;
+    probe_anchor = anchor;
+    probe_phase  = int'(anchor % 2);
+    plan_raddr   = 12'h00C;
+    timed_run(anchor + 6 - anchor % 2 + 2 * offset, 32'h7FFF_FFFF, 1'b1);
+  endtask
+
+  // Each flag of the mask must sit between two neighbouring reads on both
+  // phases, and the two phases must agree on one edge.
+  function automatic void locate_check(input logic [31:0] mask);
+    longint offset [2];
+    for (int index = 0; index < FLAG_BITS; index++) begin
+      if (!mask[index]) continue;
+      for (int phase = 0; phase < 2; phase++) begin
+        if (first_set[phase][index] - last_clear[phase][index] != 2) begin
+          fail($sformatf("flag %0d on phase %0d not located: clear at %0d, set at %0d after the last beat",
+                         index, phase, last_clear[phase][index], first_set[phase][index]));
+          return;
+        end
+        offset[phase] = first_set[phase][index];
+      end
+      if (offset[0] - offset[1] != 1 && offset[1] - offset[0] != 1) begin
+        fail($sformatf("flag %0d: phases disagree (%0d and %0d)", index, offset[0], offset[1]));
+        return;
+      end
+      flag_offset[index] = later_edge(offset[0], offset[1]);
+      $display("flag %0d raised %0d core cycles after the last beat", index, flag_offset[index]);
+    end
+    located_mask = mask;
+  endfunction
+
+  // Value of the located flags after core edge moment, with a write of all
+  // ones at edge A that clears at core edge A+1.5 what was raised before it
+  function automatic logic [31:0] flags_after(input longint anchor, input longint edge_a, input longint moment);
+    logic [31:0] value;
+    longint      event_edge;
+    value = '0;
+    for (int index = 0; index < FLAG_BITS; index++) begin
+      if (!located_mask[index]) continue;
+      event_edge = anchor + flag_offset[index];
+      if (event_edge <= moment && !(event_edge <= edge_a + 2 && moment >= edge_a + 3)) value[index] = 1'b1;
+    end
+    return value;
+  endfunction
+
+  // FLAGS write of all ones at A = E - gap, E being the event of the given
+  // flag, with a read of FLAGS at A + relative
+  task automatic collide(input int entry, input int flag, input int gap, input int relative, input int update);
+    longint      anchor;
+    longint      edge_a;
+    int          write_tick;
+    logic [31:0] expected;
+    logic [31:0] data;
+    bit          aborted;
+
+    wait_pair_end(entry, anchor);
+    learn_shift(entry, anchor);
+    if (!located_mask[flag]) begin
+      fail($sformatf("flag %0d not located", flag));
+      return;
+    end
+    edge_a = anchor + flag_offset[flag] - gap;
+    if (edge_a % 2 == 0) begin
+      fail($sformatf("flag %0d: write edge %0d is not an axil_clk edge", flag, edge_a));
+      return;
+    end
+
+    timed_plan_clear();
+    write_tick    = (relative < 0) ? -relative : 0;
+    plan_writes   = 1;
+    plan_aw[0]    = write_tick;
+    plan_w[0]     = write_tick;
+    plan_waddr[0] = 12'h00C;
+    plan_wdata[0] = 32'hFFFF_FFFF;
+    plan_wstrb[0] = 4'hF;
+    plan_ar       = write_tick + relative;
+    plan_raddr    = 12'h00C;
+    timed_run(edge_a - 1 - 2 * write_tick, write_tick + ((relative > 0) ? relative : 0) + 6, 1'b1);
+
+    expected = flags_after(anchor, edge_a, edge_a + 2 * relative + 1);
+    $display("flag %0d: write at E-%0d, read %0d axil_clk edges from it, expected %05x", flag, gap, relative, expected);
+    check_timed_read(0, relative, expected, 32'hFFFF_FFFF);
+    check_timed_response(0, 1);
+
+    while (updates_done < update) @(negedge clk);
+    axil_read(12'h00C, data, aborted);
+    expected = flags_after(anchor, edge_a, 64'h7FFF_FFFF_FFFF);
+    if (data != expected) begin
+      fail($sformatf("flag %0d: write at E-%0d left FLAGS %05x, expected %05x", flag, gap, data, expected));
+    end
+  endtask
+
+  // ---- Script lines of a timed run -----------------------------------------
+
+  task automatic timed_command(input string line);
+    string  word;
+    string  part;
+    longint first;
+    longint second;
+    longint third;
+    longint fourth;
+    longint fifth;
+    longint sixth;
+    longint edge_a;
+    int     index;
+
+    first  = 0;
+    second = 0;
+    third  = 0;
+    fourth = 0;
+    fifth  = 0;
+    sixth  = 0;
+    void'($sscanf(line, "%s %s %h %h %h %h %h %h", word, part, first, second, third, fourth, fifth, sixth));
+    index = int'(first) % 2;
+    case (part)
+      "plan": timed_plan_clear();
+      "write": begin
+        plan_aw[index]    = int'(second);
+        plan_w[index]     = int'(third);
+        plan_waddr[index] = fourth[11:0];
+        plan_wdata[index] = fifth[31:0];
+        plan_wstrb[index] = sixth[3:0];
+        if (plan_writes <= index) plan_writes = index + 1;
+      end
+      "read": begin
+        plan_ar    = int'(first);
+        plan_raddr = second[11:0];
+      end
+      "bready": plan_bready = int'(first);
+      "core": begin
+        plan_core_fall = int'(first);
+        plan_core_rise = int'(second);
+      end
+      "axil": begin
+        plan_axil_fall  = int'(first);
+        plan_axil_rise  = int'(second);
+        plan_master_lag = int'(third);
+      end
+      "run": timed_run(next_tick_cycle(), int'(first), second[0]);
+      "check_read": check_timed_read(index, second, third[31:0], fourth[31:0]);
+      "check_either": begin
+        edge_a = write_edge(index);
+        if (edge_a < 0) fail($sformatf("timed write %0d not transferred", index));
+        else check_timed_read(index, ANY_EDGE, (edge_ar <= edge_a) ? second[31:0] : third[31:0], fourth[31:0]);
+      end
+      "check_response": check_timed_response(index, int'(second));
+      "check_hold": check_timed_hold(index);
+      "check_gap": check_timed_gap();
+      default: fail({"unknown timed line ", part});
+    endcase
+  endtask
+
+  // ==========================================================================
   // Edge activity
   // ==========================================================================
 
@@ -756,6 +1357,7 @@ module imdc_tb;
 
   always @(negedge clk) begin
     if (!finished) begin
+      if (timed_busy && cycle >= timed_start) timed_core();
       core_low_cycles = rst_n ? 0 : core_low_cycles + 1;
       if (core_low_cycles == 1) begin
         reported[0] = 1'b0;
@@ -919,7 +1521,10 @@ module imdc_tb;
       seed = 1;
     end
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'h0000_0100_0000_01B3);
-    case_path    = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    case_path    = {case_folder, "/", test_name};
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     $readmemh({case_path, ".blocks"}, block_memory);
@@ -1073,6 +1678,16 @@ module imdc_tb;
         // The limit follows the butterfly count that BUILD reports.
         axil_read(12'h0F8, build_word, build_aborted);
         report_figure((build_word == 32'd2) ? first : second);
+
+      // timed accesses and flag events
+      end else if (word == "timed") begin
+        timed_command(line);
+      end else if (word == "locate") begin
+        locate_flags(int'(first), int'(second), int'(third), fourth[31:0]);
+      end else if (word == "located") begin
+        locate_check(first[31:0]);
+      end else if (word == "collide") begin
+        collide(int'(first), int'(second), int'(third), int'(fourth), int'(fifth));
       end else if (word == "end") begin
         break;
       end else begin

@@ -308,6 +308,9 @@ class Run:
                 self.load_pending = True
             if command & CMD_CLEAR:
                 self.clear_pending = True
+        elif address == FLAGS:
+            for branch in self.branches:
+                branch.flags &= ~(data & mask)
         elif address == COUNT:
             if strobe & 1:
                 value = merged & 7
