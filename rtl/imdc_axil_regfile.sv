@@ -129,6 +129,7 @@ module imdc_axil_regfile #(
     .reset          (reset),
     .scan_en        (scan_en),
     .write_hold     (core_in_reset),
+    .perform_hold   (core_reset),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -157,6 +158,8 @@ module imdc_axil_regfile #(
   );
 
   // The core reset is a clk register, and the clocks are timed together.
+  // The ready outputs see it two axil_clk edges late, so a write taken in
+  // those edges waits on core_reset itself and is performed after the reset.
   always_ff @(posedge clk) begin
     core_in_reset <= core_reset;
   end

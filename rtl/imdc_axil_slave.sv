@@ -7,6 +7,7 @@ module imdc_axil_slave (
   input  logic        reset,
   input  logic        scan_en,
   input  logic        write_hold,
+  input  logic        perform_hold,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -61,7 +62,7 @@ module imdc_axil_slave (
 
   assign address_accept = s_axil_awvalid & s_axil_awready;
   assign data_accept    = s_axil_wvalid & s_axil_wready;
-  assign write_strobe   = address_held & data_held;
+  assign write_strobe   = address_held & data_held & ~perform_hold;
 
   assign address_held_next = ~write_strobe & (address_held | address_accept);
   assign data_held_next    = ~write_strobe & (data_held | data_accept);
