@@ -201,6 +201,7 @@ module imdc #(
     .clk                 (clk),
     .reset               (core_reset),
     .scan_en             (scan_en),
+    .register_reset      (axil_reset),
     .enable              (enable),
     .load_toggle         (load_toggle),
     .clear_toggle        (clear_toggle),

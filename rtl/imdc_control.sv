@@ -7,6 +7,7 @@ module imdc_control (
   input  logic                  reset,
   input  logic                  scan_en,
 
+  input  logic                  register_reset,
   input  logic                  enable,
   input  logic                  load_toggle,
   input  logic                  clear_toggle,
@@ -87,6 +88,7 @@ module imdc_control (
   logic [6:0]  pair_index;
   logic        abandon_sent;
 
+  logic        register_in_reset;
   logic        load_pending;
   logic        clear_pending;
   logic        flags_pending;
@@ -106,8 +108,15 @@ module imdc_control (
   logic        update_count_clk;
   logic        pass_count_clk;
 
-  assign load_pending  = load_toggle ^ load_copy;
-  assign clear_pending = clear_toggle ^ clear_copy;
+  // No command is taken while the register file is in reset, nor one core
+  // cycle after. Its reset sets each toggle to the copy, and a copy taken at
+  // the same edge would swap the two and repeat the command.
+  always_ff @(posedge clk) begin
+    register_in_reset <= register_reset;
+  end
+
+  assign load_pending  = (load_toggle ^ load_copy) & ~register_in_reset;
+  assign clear_pending = (clear_toggle ^ clear_copy) & ~register_in_reset;
 
   // ==========================================================================
   // Engine sequence
@@ -329,7 +338,7 @@ module imdc_control (
     flags_copy <= flags_toggle;
   end
 
-  assign flags_pending = flags_toggle ^ flags_copy;
+  assign flags_pending = (flags_toggle ^ flags_copy) & ~register_in_reset;
   assign flags_cleared = flags_mask & {17{flags_pending}};
 
   // A flag raised in the cycle of a clear survives it.
