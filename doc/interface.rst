@@ -233,13 +233,20 @@ has been accepted. One read is outstanding at a time. ``bresp`` and
 ``rresp`` are always OKAY. An unmapped read returns 0, and a write to an
 unmapped or read-only address is ignored. ``wstrb`` applies per byte to the
 read-write registers. A bit of CMD or FLAGS counts only if the strobe of its
-byte is set. While the core is in reset, ``awready`` and ``wready`` stay low
-and no write is accepted, while reads complete normally.
+byte is set.
 
 A write is performed at the first ``axil_clk`` edge after the later of its
-AW and W transfers, and ``bvalid`` rises at that edge. A read whose AR
-transfer is at edge R takes the register's value at edge R+1, and
-``rvalid`` rises at edge R+2.
+AW and W transfers at which the core is not in reset, and ``bvalid`` rises
+at that edge. A read whose AR transfer is at edge R takes the register's
+value at edge R+1, and ``rvalid`` rises at edge R+2.
+
+Reads complete normally while the core is in reset, and writes wait.
+``awready`` and ``wready`` are registered behind the register file's own
+flop of the core reset, so AW and W can still transfer at the first two
+``axil_clk`` edges at which the core is in reset. Such a write is held in
+the slave and performed at the first ``axil_clk`` edge after the reset. From
+the third edge of the reset until one ``axil_clk`` cycle after it,
+``awready`` and ``wready`` are low and no AW or W is accepted.
 
 4.2 Registers
 -------------
@@ -409,6 +416,9 @@ that lies between ``axil_clk`` edges n and n+1 is called core edge n+0.5.
    * - A+1.5
      - Selected flags cleared in the core
 
+A write that is held over a core reset (section 4.1) takes these events
+from the ``axil_clk`` edge at which it is performed, in place of edge A+1.
+
 At core edge A+1.5 a selected flag is cleared unless the engine raises it
 at that edge, in which case it stays set, as with a clear. A selected flag
 raised at an earlier edge is cleared, and a flag raised at a later edge is
@@ -450,9 +460,15 @@ given below.
    * - Core reset alone, with AW or W not transferred when ``awready``
        and ``wready`` fall
      - ``awready`` and ``wready`` stay low while the core is in reset and
-       one ``axil_clk`` cycle more (section 5). The write then completes
+       one ``axil_clk`` cycle more (section 4.1). The write then completes
        as usual and clears the selected flags raised since the reset.
-   * - Core reset alone, with AW and W transferred
+   * - Core reset alone, with AW and W transferred and the core in reset
+       at edge A+1
+     - The write is held and performed at the first ``axil_clk`` edge
+       after the reset (section 4.1). It then completes as usual and
+       clears the selected flags raised since the reset.
+   * - Core reset alone, with AW and W transferred and the core out of
+       reset at edge A+1
      - The write completes with OKAY. If the core is in reset at core edge
        A+1.5, the reset clears every flag and the write has no further
        effect. Otherwise the selected flags are cleared at that edge.
@@ -476,10 +492,11 @@ given below.
 Each reset pin must be held low for at least four rising edges of its
 clock, with that clock running. The ports of a domain are quiet from the
 third rising edge of its clock after the pin falls, and can become active
-from the third rising edge after the pin rises. The register file sees the
-core reset through one more flop, so ``awready`` and ``wready`` stay low
-for one more ``axil_clk`` cycle. The behaviour at the ports while one reset
-is asserted alone is given below.
+from the third rising edge after the pin rises. The register file sees
+the core reset late, so ``awready`` and ``wready`` fall and rise later
+than the core's ports, and a write that transfers early in a core reset is
+held until the reset ends (section 4.1). The behaviour at the ports
+while one reset is asserted alone is given below.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +513,7 @@ is asserted alone is given below.
      - Low, an update in progress is cut short
      - As in operation. An update in progress completes.
    * - ``s_axil_awready``, ``s_axil_wready``
-     - Low, writes wait
+     - Low, writes wait (section 4.1)
      - Low
    * - ``s_axil_arready``, ``s_axil_rvalid``, ``s_axil_bvalid``
      - As in operation
@@ -508,13 +525,17 @@ is asserted alone is given below.
 
 A core reset also discards a pending load or clear, and makes a send of the
 coefficients pending for the next enable. An AXI4-Lite reset returns the
-registers to their defaults, clears the TERM_HI latch, and discards a pending
-load or clear without issuing it. The AXI4-Lite master must be reset with
-``axil_rst_n``. A write or read presented in the first ``axil_clk`` cycle
-after either reset ends completes normally, and a write waits only while
-the core is still in reset. After a core reset the streams are accepted
-and coefficients sent only once the enable is set. A FLAGS write that
-meets a reset of either domain has the outcome given in section 4.5.
+registers to their defaults, clears the TERM_HI latch, and discards a
+pending load or clear without issuing it. The core takes no load, clear or
+FLAGS write from the first ``clk`` edge at which the register file is in
+reset to the first after its last reset edge, so a load that the engine has
+not applied by the register file's first reset edge is discarded. The
+AXI4-Lite master must be reset with ``axil_rst_n``. A write or read
+presented in the first ``axil_clk`` cycle after either reset ends completes
+normally, and a write waits only while the core is still in reset. After a
+core reset the streams are accepted and coefficients sent only once the
+enable is set. A FLAGS write that meets a reset of either domain has the
+outcome given in section 4.5.
 
 6 Concurrent requests
 =====================
@@ -558,8 +579,9 @@ given below.
    * - Counter or status read while it changes
      - The order is free. The read returns the old or the new value.
    * - Write during core reset
-     - Held off with ``awready`` and ``wready`` low, then completed after
-       the reset. It is not lost.
+     - Held off with ``awready`` and ``wready`` low, or held in the slave
+       if AW and W transferred at the first two ``axil_clk`` edges of the
+       reset, then performed after the reset (section 4.1). It is not lost.
    * - Load or clear pending when a reset of either domain starts
      - Discarded. STATUS shows no pending command after the reset.
    * - ``coef_ready`` low
