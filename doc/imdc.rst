@@ -471,7 +471,8 @@ Reset           Effect
 ``rst_n``       The engine returns to IDLE. Captures, term sums, current
                 coefficients, flags and counters are cleared, and a send of
                 the coefficients is made pending. The register file keeps
-                its contents and accepts no write while the core is in
+                its contents and performs no write while the core is in
+                reset. A write it has accepted waits for the end of the
                 reset.
 ``axil_rst_n``  The register file returns to its defaults, which clears the
                 enable. The engine stops as described in section 2.1 and
@@ -487,13 +488,22 @@ averaging banks without reading them.
 
 The clocks are synchronous, but the register file sees only every second
 core edge. Core events are therefore sticky flags or counters, which the
-register file reads directly. The load and clear commands are toggles in
-the register file with a copy in the core. The core acts when its copy
-differs from the toggle and then copies it. A core reset loads each copy
-from the current toggle, and an AXI4-Lite reset alone sets each toggle to
-the core's copy, so neither reset alone issues a command. The commit
-command acts inside the register file, copying the shadow registers into
-the committed set in one ``axil_clk`` cycle.
+register file reads directly. The load and clear commands are toggles in the
+register file with a copy in the core. The core acts when its copy differs
+from the toggle and then copies it. A core reset loads each copy from the
+current toggle, and an AXI4-Lite reset alone sets each toggle to the core's
+copy, so neither reset alone issues a command. A toggle must not move while
+its copy is set from it, nor a copy while its toggle is set from it. A write
+performed in a core reset would have its command taken into the copy and
+lost, and a command taken at a reset edge of the register file would swap
+toggle and copy, which would then still differ. The register file therefore
+performs no write while ``core_reset`` is high, and a write that the slave
+has accepted waits there. The core registers the register file's
+synchronized reset as ``register_in_reset`` and takes no command while it is
+high, which is from the register file's first reset edge to the first core
+edge after its last. The commit command acts inside the register file,
+copying the shadow registers into the committed set in one ``axil_clk``
+cycle.
 
 A write to FLAGS crosses in the same way, with the toggle ``flags_toggle``
 in the register file and the copy ``flags_copy`` in the core. The toggle
