@@ -463,12 +463,12 @@ given below.
        one ``axil_clk`` cycle more (section 4.1). The write then completes
        as usual and clears the selected flags raised since the reset.
    * - Core reset alone, with AW and W transferred and the core in reset
-       at edge A+1
+       at the next ``axil_clk`` edge
      - The write is held and performed at the first ``axil_clk`` edge
        after the reset (section 4.1). It then completes as usual and
        clears the selected flags raised since the reset.
    * - Core reset alone, with AW and W transferred and the core out of
-       reset at edge A+1
+       reset at the next ``axil_clk`` edge
      - The write completes with OKAY. If the core is in reset at core edge
        A+1.5, the reset clears every flag and the write has no further
        effect. Otherwise the selected flags are cleared at that edge.
