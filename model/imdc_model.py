@@ -192,17 +192,19 @@ def enabled(term_en, t):
     return bool(term_en[t])
 
 
-def term_of_bin(k, term_en, first, last):
+def term_of_bin(k, term_en, first, last, first2, last2):
     for t in range(TERMS):
-        if enabled(term_en, t) and first[t] <= k <= last[t]:
+        if not enabled(term_en, t):
+            continue
+        if first[t] <= k <= last[t] or first2[t] <= k <= last2[t]:
             return t
     return None
 
 
-def term_accumulate(fields, term_en, first, last):
+def term_accumulate(fields, term_en, first, last, first2, last2):
     sums = [[0, 0, 0, 0] for _ in range(TERMS)]
     for k, values in enumerate(fields):
-        t = term_of_bin(k, term_en, first, last)
+        t = term_of_bin(k, term_en, first, last, first2, last2)
         if t is not None:
             for f in range(4):
                 sums[t][f] += values[f]
@@ -303,6 +305,7 @@ ADDR_COEF         = 0x080
 ADDR_PAIR_COUNT   = 0x0C0
 ADDR_UPDATE_COUNT = 0x0C4
 ADDR_PASS_COUNT   = 0x0C8
+ADDR_RANGE2       = 0x0D0
 ADDR_BUILD        = 0x0F8
 ADDR_ID           = 0x0FC
 ADDR_TERM         = 0x100
@@ -310,6 +313,8 @@ ADDR_TERM         = 0x100
 CMD_COMMIT = 1
 CMD_LOAD   = 2
 CMD_CLEAR  = 4
+
+RANGE_EMPTY = 0x000001FF
 
 
 @dataclass
@@ -319,12 +324,22 @@ class Config:
     term_en:    int  = 0
     settle:     int  = 256
     ranges:     list = field(default_factory=lambda: [0] * TERMS)
+    ranges2:    list = field(default_factory=lambda: [RANGE_EMPTY] * TERMS)
 
     def first(self, t):
         return self.ranges[t] & 0x1FF
 
     def last(self, t):
         return self.ranges[t] >> 16 & 0x1FF
+
+    def first2(self, t):
+        return self.ranges2[t] & 0x1FF
+
+    def last2(self, t):
+        return self.ranges2[t] >> 16 & 0x1FF
+
+    def copy(self):
+        return replace(self, ranges=list(self.ranges), ranges2=list(self.ranges2))
 
 
 @dataclass
@@ -397,7 +412,7 @@ class Engine:
         elif address == ADDR_CMD:
             command = data & 7 if strobe & 1 else 0
             if command & CMD_COMMIT:
-                self.committed = replace(shadow, ranges=list(shadow.ranges))
+                self.committed = shadow.copy()
             if command & CMD_LOAD:
                 self.load_toggle ^= 1
             if command & CMD_CLEAR:
@@ -418,6 +433,9 @@ class Engine:
         elif ADDR_RANGE <= address < ADDR_INIT:
             t = (address - ADDR_RANGE) >> 2
             shadow.ranges[t] = merge(shadow.ranges[t], data, strobe) & 0x01FF01FF
+        elif ADDR_RANGE2 <= address < ADDR_RANGE2 + 4 * TERMS:
+            t = (address - ADDR_RANGE2) >> 2
+            shadow.ranges2[t] = merge(shadow.ranges2[t], data, strobe) & 0x01FF01FF
         elif ADDR_INIT <= address < ADDR_COEF:
             t = (address - ADDR_INIT) >> 3
             part = address >> 2 & 1
@@ -458,6 +476,8 @@ class Engine:
             return self.update_count
         if address == ADDR_PASS_COUNT:
             return self.pass_count
+        if ADDR_RANGE2 <= address < ADDR_RANGE2 + 4 * TERMS:
+            return shadow.ranges2[(address - ADDR_RANGE2) >> 2]
         if address == ADDR_BUILD:
             return self.butterflies
         if address == ADDR_ID:
@@ -488,7 +508,7 @@ class Engine:
 
     # Register helpers
 
-    def configure(self, count_log2=None, delay=None, term_en=None, settle=None, ranges=None):
+    def configure(self, count_log2=None, delay=None, term_en=None, settle=None, ranges=None, ranges2=None):
         if count_log2 is not None:
             self.write(ADDR_COUNT, count_log2)
         if delay is not None:
@@ -499,6 +519,8 @@ class Engine:
             self.write(ADDR_SETTLE, settle)
         for t, (first, last) in enumerate(ranges or []):
             self.write(ADDR_RANGE + 4 * t, first | last << 16)
+        for t, (first, last) in enumerate(ranges2 or []):
+            self.write(ADDR_RANGE2 + 4 * t, first | last << 16)
         self.write(ADDR_CMD, CMD_COMMIT)
 
     def load(self, coefs):
@@ -551,7 +573,7 @@ class Engine:
     # The snapshot is taken as soon as the update has been sent. A commit that
     # reaches the engine during its settle wait needs another start() to match.
     def start(self):
-        self.snapshot = replace(self.committed, ranges=list(self.committed.ranges))
+        self.snapshot = self.committed.copy()
         self.pair = 0
         self.average_saturated = False
 
@@ -578,8 +600,10 @@ class Engine:
         # Final pass
         first = [config.first(t) for t in range(TERMS)]
         last = [config.last(t) for t in range(TERMS)]
+        first2 = [config.first2(t) for t in range(TERMS)]
+        last2 = [config.last2(t) for t in range(TERMS)]
         self.pass_count = (self.pass_count + 1) & 0xFFFFFFFF
-        self.terms = term_accumulate(self.fields, config.term_en, first, last)
+        self.terms = term_accumulate(self.fields, config.term_en, first, last, first2, last2)
         self.pass_count = (self.pass_count + 1) & 0xFFFFFFFF
 
         # Newton step and update

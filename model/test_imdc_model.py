@@ -44,6 +44,10 @@ def check_equal_within(bins, expected, tolerance):
     assert worst <= tolerance, f"worst error {worst} LSB"
 
 
+EMPTY_FIRST = [511] * m.TERMS
+EMPTY_LAST = [0] * m.TERMS
+
+
 # -- Rounding and tables -----------------------------------------------------
 
 def test_round_half_even():
@@ -176,7 +180,7 @@ def test_term_sums_fit_42_bits():
     limit = 1 << 41
     for c in (-(1 << 31), (1 << 31) - 1):
         fields = [(c, c, (1 << 32) - 1, (1 << 32) - 1)] * m.POINTS
-        sums = m.term_accumulate(fields, 1, [0] * 8, [511] * 8)
+        sums = m.term_accumulate(fields, 1, [0] * 8, [511] * 8, EMPTY_FIRST, EMPTY_LAST)
         assert all(-limit <= value < limit for value in sums[0])
 
 
@@ -195,11 +199,49 @@ def test_term_priority_and_empty_range():
     fields = [(k, -k, 1, 2) for k in range(m.POINTS)]
     first = [10, 5, 300, 0, 0, 0, 0, 0]
     last = [20, 30, 200, 0, 0, 0, 0, 0]
-    sums = m.term_accumulate(fields, 0b0111, first, last)
+    sums = m.term_accumulate(fields, 0b0111, first, last, EMPTY_FIRST, EMPTY_LAST)
     assert sums[0] == (sum(range(10, 21)), -sum(range(10, 21)), 11, 22)
     assert sums[1] == (sum(range(5, 31)) - sum(range(10, 21)), -(sum(range(5, 31)) - sum(range(10, 21))), 15, 30)
     assert sums[2] == (0, 0, 0, 0)
-    assert m.term_accumulate(fields, 0b0110, first, last)[1][3] == 52
+    assert m.term_accumulate(fields, 0b0110, first, last, EMPTY_FIRST, EMPTY_LAST)[1][3] == 52
+
+
+def test_second_range():
+    fields = [(k, -k, 1, 2) for k in range(m.POINTS)]
+    first = [100, 50, 0, 1, 0, 0, 0, 0]
+    last = [110, 60, 0, 0, 0, 0, 0, 0]
+    first2 = [400, 105, 70, 200, 511, 511, 511, 511]
+    last2 = [410, 120, 80, 100, 0, 0, 0, 0]
+    sums = m.term_accumulate(fields, 0b1011, first, last, first2, last2)
+
+    # Term 0 sums both sidebands and nothing between them.
+    both = list(range(100, 111)) + list(range(400, 411))
+    assert sums[0] == (sum(both), -sum(both), 22, 44)
+
+    # Bins 105 to 110 of term 1's second range belong to term 0.
+    upper = list(range(50, 61)) + list(range(111, 121))
+    assert sums[1] == (sum(upper), -sum(upper), 21, 42)
+
+    # Term 2 is disabled, and term 3 has two empty ranges.
+    assert sums[2] == (0, 0, 0, 0)
+    assert sums[3] == (0, 0, 0, 0)
+
+    assert m.term_of_bin(405, 0b1011, first, last, first2, last2) == 0
+    assert m.term_of_bin(108, 0b1010, first, last, first2, last2) == 1
+    assert m.term_of_bin(75, 0b1011, first, last, first2, last2) is None
+    assert m.term_of_bin(75, 0b0111, first, last, first2, last2) == 2
+
+
+def test_second_range_lower_term_wins():
+    fields = [(1, 0, 0, k) for k in range(m.POINTS)]
+    first = [300, 20, 0, 0, 0, 0, 0, 0]
+    last = [310, 40, 0, 0, 0, 0, 0, 0]
+    first2 = [30, 305, 511, 511, 511, 511, 511, 511]
+    last2 = [35, 320, 0, 0, 0, 0, 0, 0]
+    sums = m.term_accumulate(fields, 0b11, first, last, first2, last2)
+    assert sums[0] == (17, 0, 0, sum(range(300, 311)) + sum(range(30, 36)))
+    assert sums[1] == (25, 0, 0, sum(range(20, 30)) + sum(range(36, 41)) + sum(range(311, 321)))
+    assert m.term_of_bin(0, 0xFF, [511] * 8, [0] * 8, EMPTY_FIRST, EMPTY_LAST) is None
 
 
 def test_newton_rules():
@@ -256,7 +298,7 @@ def test_two_terms_stay_apart():
     observation = m.predistorter(basis, error, [(0, 0)] * 8)
     terms = m.process_pair(m.reference_block(basis), observation, 0)
     fields, _ = m.average([terms, terms], 1)
-    sums = m.term_accumulate(fields, 0b11, [38, 338] + [0] * 6, [42, 344] + [0] * 6)
+    sums = m.term_accumulate(fields, 0b11, [38, 338] + [0] * 6, [42, 344] + [0] * 6, EMPTY_FIRST, EMPTY_LAST)
     coefs, pr_zero, _ = m.newton([(0, 0)] * 8, sums, 0b11)
     assert not any(pr_zero)
     for t in range(2):
@@ -295,6 +337,20 @@ def test_register_defaults_and_rules():
     engine.write(m.ADDR_CMD, m.CMD_COMMIT, strobe=0b0010)
     assert engine.committed.count_log2 == 1
     assert engine.read(m.ADDR_CMD) == 0 and engine.read(0x800) == 0
+
+
+def test_second_range_registers():
+    engine = m.Engine()
+    assert [engine.read(m.ADDR_RANGE2 + 4 * t) for t in range(m.TERMS)] == [0x1FF] * m.TERMS
+    assert engine.read(m.ADDR_RANGE + 4) == 0
+    engine.write(m.ADDR_RANGE2 + 28, 0xFFFFFFFF, strobe=0b1100)
+    assert engine.read(m.ADDR_RANGE2 + 28) == 0x01FF01FF
+    engine.configure(term_en=1, ranges=[(0, 0)], ranges2=[(7, 9)])
+    assert engine.committed.first2(0) == 7 and engine.committed.last2(0) == 9
+    assert engine.read(m.ADDR_RANGE2) == 0x00090007
+    assert engine.read(0x0CC) == 0 and engine.read(0x0F0) == 0
+    engine.axil_reset()
+    assert engine.read(m.ADDR_RANGE2) == 0x1FF
 
 
 def test_flags_write_one_to_clear():

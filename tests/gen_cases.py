@@ -36,6 +36,7 @@ COEF         = 0x080
 PAIR_COUNT   = 0x0C0
 UPDATE_COUNT = 0x0C4
 PASS_COUNT   = 0x0C8
+RANGE2       = 0x0D0
 BUILD        = 0x0F8
 ID           = 0x0FC
 TERM         = 0x100
@@ -55,6 +56,9 @@ STATE_FINAL    = 6
 STATE_NEWTON   = 7
 
 MASK32 = 0xFFFFFFFF
+
+# First above last, so an unwritten second range is empty
+RANGE2_DEFAULT = (511, 0)
 
 # Block-pair limits in cycles, by the butterfly count that BUILD reports
 PAIR_LIMIT_TWO_UNITS = 3400
@@ -220,6 +224,7 @@ class Config:
         self.term_en = 0
         self.settle = 256
         self.ranges = [(0, 0)] * 8
+        self.ranges2 = [RANGE2_DEFAULT] * 8
 
     def copy(self):
         other = Config()
@@ -228,6 +233,7 @@ class Config:
         other.term_en = self.term_en
         other.settle = self.settle
         other.ranges = list(self.ranges)
+        other.ranges2 = list(self.ranges2)
         return other
 
 
@@ -330,6 +336,10 @@ class Run:
             term = (address - RANGE) // 4
             self.raw[address] = merged & 0x01FF01FF
             self.shadow.ranges[term] = (merged & 0x1FF, merged >> 16 & 0x1FF)
+        elif RANGE2 <= address < RANGE2 + 32:
+            term = (address - RANGE2) // 4
+            self.raw[address] = merged & 0x01FF01FF
+            self.shadow.ranges2[term] = (merged & 0x1FF, merged >> 16 & 0x1FF)
         elif INIT <= address < INIT + 64:
             index = (address - INIT) // 8
             quadrature = (address - INIT) // 4 % 2
@@ -346,6 +356,8 @@ class Run:
             return 256
         if address == COUNT and address not in self.raw:
             return 1
+        if RANGE2 <= address < RANGE2 + 32 and address not in self.raw:
+            return RANGE2_DEFAULT[0] | RANGE2_DEFAULT[1] << 16
         return self.raw.get(address, 0)
 
     def axil_defaults(self):
@@ -357,7 +369,7 @@ class Run:
         self.committed = Config()
         self.init = [(0, 0)] * 8
 
-    def configure(self, count=None, delay=None, term_en=None, ranges=None, settle=None, commit=True, order=0):
+    def configure(self, count=None, delay=None, term_en=None, ranges=None, ranges2=None, settle=None, commit=True, order=0):
         if count is not None:
             self.write(COUNT, count, order=order)
         if delay is not None:
@@ -369,6 +381,9 @@ class Run:
         if ranges is not None:
             for term, (first, last) in enumerate(ranges):
                 self.write(RANGE + 4 * term, first | last << 16, order=order)
+        if ranges2 is not None:
+            for term, (first, last) in enumerate(ranges2):
+                self.write(RANGE2 + 4 * term, first | last << 16, order=order)
         if commit:
             self.write(CMD, CMD_COMMIT, order=order)
 
@@ -404,6 +419,9 @@ class Run:
         for term in range(8):
             first, last = self.shadow.ranges[term]
             self.read(RANGE + 4 * term, first | last << 16)
+        for term in range(8):
+            first, last = self.shadow.ranges2[term]
+            self.read(RANGE2 + 4 * term, first | last << 16)
         for index in range(8):
             for quadrature in range(2):
                 self.read(init_address(index, quadrature), self.init[index][quadrature] & MASK32)
@@ -528,7 +546,9 @@ class Run:
             fields, saturated = model.average(cross_list, config.count)
             firsts = [first for first, _ in config.ranges]
             lasts = [last for _, last in config.ranges]
-            terms = model.term_accumulate(fields, config.term_en, firsts, lasts)
+            firsts2 = [first for first, _ in config.ranges2]
+            lasts2 = [last for _, last in config.ranges2]
+            terms = model.term_accumulate(fields, config.term_en, firsts, lasts, firsts2, lasts2)
             coefs, pr_zero, coef_saturated = model.newton(branch.coefs, terms, config.term_en)
             flags = 0
             for term in range(8):
