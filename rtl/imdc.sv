@@ -65,6 +65,8 @@ module imdc #(
   logic [19:0]           cfg_settle;
   logic [7:0][8:0]       cfg_first;
   logic [7:0][8:0]       cfg_last;
+  logic [7:0][8:0]       cfg_first2;
+  logic [7:0][8:0]       cfg_last2;
   logic [7:0][17:0]      init_i;
   logic [7:0][17:0]      init_q;
 
@@ -73,6 +75,8 @@ module imdc #(
   logic [7:0]            run_term_en;
   logic [7:0][8:0]       run_first;
   logic [7:0][8:0]       run_last;
+  logic [7:0][8:0]       run_first2;
+  logic [7:0][8:0]       run_last2;
 
   logic                  discard;
   logic                  pair_start;
@@ -189,6 +193,8 @@ module imdc #(
     .cfg_settle     (cfg_settle),
     .cfg_first      (cfg_first),
     .cfg_last       (cfg_last),
+    .cfg_first2     (cfg_first2),
+    .cfg_last2      (cfg_last2),
     .init_i         (init_i),
     .init_q         (init_q)
   );
@@ -212,6 +218,8 @@ module imdc #(
     .cfg_settle          (cfg_settle),
     .cfg_first           (cfg_first),
     .cfg_last            (cfg_last),
+    .cfg_first2          (cfg_first2),
+    .cfg_last2           (cfg_last2),
     .load_copy           (load_copy),
     .clear_copy          (clear_copy),
     .flags_copy          (flags_copy),
@@ -231,6 +239,8 @@ module imdc #(
     .run_term_en         (run_term_en),
     .run_first           (run_first),
     .run_last            (run_last),
+    .run_first2          (run_first2),
+    .run_last2           (run_last2),
     .newton_start        (newton_start),
     .newton_load         (newton_load),
     .newton_done         (newton_done),
@@ -303,6 +313,8 @@ module imdc #(
     .cfg_term_en    (run_term_en),
     .cfg_first      (run_first),
     .cfg_last       (run_last),
+    .cfg_first2     (run_first2),
+    .cfg_last2      (run_last2),
     .rot_tw_index   (rot_tw_index),
     .rot_tw_data    (rot_tw_data),
     .pair_done      (pair_done),

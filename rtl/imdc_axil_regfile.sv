@@ -53,6 +53,8 @@ module imdc_axil_regfile #(
   output logic [19:0]           cfg_settle,
   output logic [7:0][8:0]       cfg_first,
   output logic [7:0][8:0]       cfg_last,
+  output logic [7:0][8:0]       cfg_first2,
+  output logic [7:0][8:0]       cfg_last2,
   output logic [7:0][17:0]      init_i,
   output logic [7:0][17:0]      init_q
 );
@@ -60,6 +62,7 @@ module imdc_axil_regfile #(
   localparam logic [31:0] ID_VALUE        = 32'h494D4443;
   localparam logic [19:0] SETTLE_DEFAULT  = 20'd256;
   localparam logic [2:0]  COUNT_DEFAULT   = 3'd1;
+  localparam logic [8:0]  FIRST2_DEFAULT  = 9'd511;
 
   localparam logic [9:0]  ADDRESS_CTRL    = 10'h000;
   localparam logic [9:0]  ADDRESS_CMD     = 10'h001;
@@ -68,6 +71,7 @@ module imdc_axil_regfile #(
   localparam logic [9:0]  ADDRESS_DELAY   = 10'h005;
   localparam logic [9:0]  ADDRESS_TERM_EN = 10'h006;
   localparam logic [9:0]  ADDRESS_SETTLE  = 10'h007;
+  localparam logic [9:0]  ADDRESS_RANGE2  = 10'h034;
 
   logic        write_strobe;
   logic [9:0]  write_address;
@@ -93,11 +97,15 @@ module imdc_axil_regfile #(
   logic [19:0]     settle_shadow;
   logic [7:0][8:0] first_shadow;
   logic [7:0][8:0] last_shadow;
+  logic [7:0][8:0] first2_shadow;
+  logic [7:0][8:0] last2_shadow;
   logic [2:0]      count_written;
 
   logic [1343:0]   term_vector;
   logic [41:0]     term_word;
   logic [31:0]     register_word;
+  logic [2:0]      range2_index;
+  logic [31:0]     range2_read;
   logic [31:0]     register_held;
   logic [41:0]     term_held;
   logic            term_read;
@@ -290,6 +298,36 @@ module imdc_axil_regfile #(
     assign last_shadow[t]  = last;
   end
 
+  // An unwritten second range has its first bin above its last, so it is empty.
+  for (genvar t = 0; t < 8; t++) begin : g_range2
+    logic        range2_clk;
+    logic [31:0] range2_word;
+    logic [8:0]  first;
+    logic [8:0]  last;
+
+    assign range2_word = merge_bytes({7'd0, last, 7'd0, first}, write_data, write_bytes);
+
+    imdc_clock_gate u_range2_gate (
+      .clk         (clk),
+      .enable      ((write_strobe & (write_address == ADDRESS_RANGE2 + 10'(t))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (range2_clk)
+    );
+
+    always_ff @(posedge range2_clk) begin
+      if (reset) begin
+        first <= FIRST2_DEFAULT;
+        last  <= '0;
+      end else begin
+        first <= range2_word[8:0];
+        last  <= range2_word[24:16];
+      end
+    end
+
+    assign first2_shadow[t] = first;
+    assign last2_shadow[t]  = last;
+  end
+
   // ==========================================================================
   // Committed configuration
   // ==========================================================================
@@ -309,6 +347,8 @@ module imdc_axil_regfile #(
       cfg_settle     <= SETTLE_DEFAULT;
       cfg_first      <= '0;
       cfg_last       <= '0;
+      cfg_first2     <= {8{FIRST2_DEFAULT}};
+      cfg_last2      <= '0;
     end else begin
       cfg_count_log2 <= count_shadow;
       cfg_delay      <= delay_shadow;
@@ -316,6 +356,8 @@ module imdc_axil_regfile #(
       cfg_settle     <= settle_shadow;
       cfg_first      <= first_shadow;
       cfg_last       <= last_shadow;
+      cfg_first2     <= first2_shadow;
+      cfg_last2      <= last2_shadow;
     end
   end
 
@@ -367,6 +409,10 @@ module imdc_axil_regfile #(
   // Read select, first stage
   // ==========================================================================
 
+  // RANGE2 words 0x34 to 0x3B straddle two groups
+  assign range2_index = {read_address[3], read_address[1:0]};
+  assign range2_read  = {7'd0, last2_shadow[range2_index], 7'd0, first2_shadow[range2_index]};
+
   always_comb begin
     register_word = '0;
     if (read_address[9:6] == 4'd0) begin
@@ -405,7 +451,8 @@ module imdc_axil_regfile #(
             3'd0:    register_word = pair_count;
             3'd1:    register_word = update_count;
             3'd2:    register_word = pass_count;
-            default: register_word = '0;
+            3'd3:    register_word = '0;
+            default: register_word = range2_read;
           endcase
         end
         default: begin
@@ -413,6 +460,8 @@ module imdc_axil_regfile #(
             register_word = ID_VALUE;
           end else if (read_address[2:0] == 3'd6) begin
             register_word = 32'(BUTTERFLIES);
+          end else if (!read_address[2]) begin
+            register_word = range2_read;
           end
         end
       endcase

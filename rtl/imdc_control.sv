@@ -18,6 +18,8 @@ module imdc_control (
   input  logic [19:0]           cfg_settle,
   input  logic [7:0][8:0]       cfg_first,
   input  logic [7:0][8:0]       cfg_last,
+  input  logic [7:0][8:0]       cfg_first2,
+  input  logic [7:0][8:0]       cfg_last2,
   output logic                  load_copy,
   output logic                  clear_copy,
   output logic                  flags_copy,
@@ -39,6 +41,8 @@ module imdc_control (
   output logic [7:0]            run_term_en,
   output logic [7:0][8:0]       run_first,
   output logic [7:0][8:0]       run_last,
+  output logic [7:0][8:0]       run_first2,
+  output logic [7:0][8:0]       run_last2,
 
   output logic                  newton_start,
   output logic                  newton_load,
@@ -310,12 +314,16 @@ module imdc_control (
       run_term_en    <= '0;
       run_first      <= '0;
       run_last       <= '0;
+      run_first2     <= '1;
+      run_last2      <= '0;
     end else begin
       run_count_log2 <= cfg_count_log2;
       run_delay      <= cfg_delay;
       run_term_en    <= cfg_term_en;
       run_first      <= cfg_first;
       run_last       <= cfg_last;
+      run_first2     <= cfg_first2;
+      run_last2      <= cfg_last2;
     end
   end
 

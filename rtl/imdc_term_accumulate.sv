@@ -10,6 +10,8 @@ module imdc_term_accumulate (
   input  logic [7:0]            term_en,
   input  logic [7:0][8:0]       first,
   input  logic [7:0][8:0]       last,
+  input  logic [7:0][8:0]       first2,
+  input  logic [7:0][8:0]       last2,
   output logic                  final_read,
   output logic [8:0]            final_bin,
   input  logic [127:0]          even_data,
@@ -84,23 +86,44 @@ module imdc_term_accumulate (
   end
 
   // ==========================================================================
+  // Range hits
+  // ==========================================================================
+
+  // The range compares run one bin ahead of the term decode and are
+  // registered, so that the second range adds no depth in front of the
+  // operand selects.
+  logic [8:0] early_bin;
+  logic [7:0] early_hit;
+  logic [7:0] hit;
+
+  assign early_bin = pipe_bin[READ_LATENCY-3];
+
+  for (genvar t = 0; t < 8; t++) begin : g_range
+    logic in_range;
+    logic in_range2;
+
+    assign in_range  = (early_bin >= first[t]) & (early_bin <= last[t]);
+    assign in_range2 = (early_bin >= first2[t]) & (early_bin <= last2[t]);
+    assign early_hit[t] = term_en[t] & (in_range | in_range2);
+  end
+
+  always_ff @(posedge clk) begin
+    hit <= early_hit;
+  end
+
+  // ==========================================================================
   // Term decode
   // ==========================================================================
 
   // Decode the term one stage ahead of the data, so that the operand of a bin
   // can be chosen while the bin ahead of it is added.
-  logic [8:0] decode_bin;
   logic       decode_valid;
-  logic [7:0] hit;
   logic [7:0] term_next;
 
-  assign decode_bin   = pipe_bin[READ_LATENCY-2];
   assign decode_valid = pipe_valid[READ_LATENCY-2];
 
   // A bin in several ranges counts for the lowest enabled term
   for (genvar t = 0; t < 8; t++) begin : g_hit
-    assign hit[t] = term_en[t] & (decode_bin >= first[t]) & (decode_bin <= last[t]);
-
     if (t == 0) begin : g_first
       assign term_next[t] = decode_valid & hit[t];
     end else begin : g_next
