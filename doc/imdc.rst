@@ -298,11 +298,14 @@ saturation in any field of any bin sets the sticky flag ``avg_saturated``.
 -------------------
 
 The final pass clears the 32 sums and reads bins 0 to 511 once, one per
-cycle. Bin k belongs to the lowest-numbered term t whose enable is set and
-whose range holds it (first[t] <= k <= last[t]). A range with first > last
-is empty and no range wraps. The bin's C fields are sign-extended, its P
-fields zero-extended, and all four are added to term t's sums. The sums keep
-their values until the next final pass starts.
+cycle. Each term has two bin ranges, so a product that falls in two bands,
+such as both sidebands of a third-order product, is summed into one term. A
+range holds bin k when first <= k <= last. A range with first > last is
+empty and no range wraps. Bin k belongs to the lowest-numbered term t whose
+enable is set and which holds it in either of its two ranges. The bin's C
+fields are sign-extended, its P fields zero-extended, and all four are added
+to term t's sums. The sums keep their values until the next final pass
+starts.
 
 4.6 Newton step
 ---------------

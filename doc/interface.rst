@@ -293,7 +293,7 @@ registers read back their shadow value.
    * - 0x020 + 4t
      - RANGE_t
      - RW shadow
-     - [8:0] first bin, [24:16] last bin (0, 0)
+     - First range of term t: [8:0] first bin, [24:16] last bin (0, 0)
    * - 0x040 + 8i
      - INIT_I_i
      - RW
@@ -323,6 +323,10 @@ registers read back their shadow value.
      - RO
      - Increments when a final pass starts and when it ends, so it is odd
        while a pass runs
+   * - 0x0D0 + 4t
+     - RANGE2_t
+     - RW shadow
+     - Second range of term t: [8:0] first bin, [24:16] last bin (511, 0)
    * - 0x0F8
      - BUILD
      - RO
@@ -348,11 +352,12 @@ count is 2\ :sup:`COUNT`, from 2 to 64.
 4.3 Configuration and commands
 ------------------------------
 
-COUNT, DELAY, TERM_EN, SETTLE and RANGE_0 to RANGE_7 are shadow registers.
-A commit copies all of them into the committed set in one ``axil_clk``
-cycle. The engine takes a snapshot of the committed count, delay, term
-enables and ranges at the start of each average, and reads the committed
-SETTLE when a settle wait starts. CTRL and the INIT registers act directly.
+COUNT, DELAY, TERM_EN, SETTLE, RANGE_0 to RANGE_7 and RANGE2_0 to RANGE2_7
+are shadow registers. A commit copies all of them into the committed set in
+one ``axil_clk`` cycle. The engine takes a snapshot of the committed count,
+delay, term enables and both ranges of every term at the start of each
+average, and reads the committed SETTLE when a settle wait starts. CTRL and
+the INIT registers act directly.
 
 Load and clear are commands to the core. A load copies the eight INIT pairs
 into the current coefficients in one cycle and is applied only between
