@@ -43,8 +43,8 @@ FFT                Radix-2 decimation in frequency, 9 stages, in place,
 Twiddle ROM        W\ :sub:`512`\ :sup:`k` for k = 0 to 255, 16-bit, built
                    from a quarter-wave table. It serves the rotator during
                    the spectral pass.
-Rotator            Applies the observation's fractional delay as a per-bin
-                   phase ramp in 1/64-sample steps. The phase is split into a
+Rotator            Delays the observation by D/64 samples (DELAY) as a
+                   per-bin phase ramp in 1/64-sample steps. The phase is split into a
                    coarse factor from the twiddle ROM and a fine factor from a
                    64-entry 16-bit table.
 Window             Three-bin Hann kernel on both spectra, circular in the bin
@@ -90,8 +90,9 @@ When the enable is cleared during the FFT or the spectral pass, the engine
 stops at the end of that block pair and returns to IDLE without an update,
 even if the pair completed the average. A capture that has not completed is
 abandoned at once, because the front end may have stopped. Once the final
-pass has started, the update is sent whole and its settle wait completes
-before the engine stops.
+pass has started, the update follows. An update that has started, whatever
+its cause, is sent whole and its settle wait completes before the engine
+stops.
 
 The engine states and their codes in the STATUS register are listed below.
 
@@ -270,6 +271,9 @@ index (k for k < 256, k - 512 otherwise)::
 
 The coarse and fine factors are multiplied and rounded to 16 bits first, and
 the bin is rotated by that product R.
+
+The rotator delays the observation by D/64 samples, so an observation that
+lags the reference by tau samples is aligned with D = -64 tau.
 
 4.3 Window
 ----------

@@ -215,7 +215,7 @@ beat with ``coef_last``.
 
 An update is sent after each Newton step, after a load is applied, and on
 the first enable after a core reset (zero coefficients, or the loaded ones
-if a load is pending). UPDATE_COUNT increments when the last beat of a
+if a load has been applied since). UPDATE_COUNT increments when the last beat of a
 Newton update is accepted. While ``coef_ready`` is low the engine waits
 with the beat unchanged, the streams are not accepted and no pair is
 measured. The settle wait starts after the last beat is accepted.
@@ -288,7 +288,9 @@ registers read back their shadow value.
    * - 0x014
      - DELAY
      - RW shadow
-     - [6:0] delay D, signed, in 1/64 sample (0)
+     - [6:0] delay D, signed, in 1/64 sample (0). The observation is
+       delayed by D/64 samples, so a lag of tau samples is aligned with
+       D = -64 tau.
    * - 0x018
      - TERM_EN
      - RW shadow
@@ -368,8 +370,9 @@ the INIT registers act directly.
 
 Load and clear are commands to the core. A load copies the eight INIT pairs
 into the current coefficients in one cycle and is applied only between
-averages, in IDLE or after the settle wait of an update. The engine then
-sends the coefficients and waits the settle time. A clear clears FLAGS and
+averages, in IDLE or after the settle wait of an update. After a settle
+wait the engine then sends the coefficients and waits the settle time. In
+IDLE a load is applied at once, and its update is sent at the next enable. A clear clears FLAGS and
 acts at once in any state. Each command shows as pending in STATUS from its
 write until the core has acted on it. Selected flags are cleared by a write
 to FLAGS, without a command (section 4.5).
@@ -388,7 +391,7 @@ the last change at its end.
 
 A load replaces all eight coefficients in one cycle. During the Newton step
 the coefficients change one part at a time. A set of COEF readings taken
-without a load in between is consistent if UPDATE_COUNT reads u and
+without a load or a core reset in between is consistent if UPDATE_COUNT reads u and
 PASS_COUNT reads 2u both before and after it, because then each final
 pass has been followed by its update.
 
@@ -530,7 +533,7 @@ while one reset is asserted alone is given below.
 
 A core reset also discards a pending load or clear, and makes a send of the
 coefficients pending for the next enable. An AXI4-Lite reset returns the
-registers to their defaults, clears the TERM_HI latch, and discards a
+registers, the committed set included, to their defaults, clears the TERM_HI latch, and discards a
 pending load or clear without issuing it. The core takes no load, clear or
 FLAGS write from the first ``clk`` edge at which the register file is in
 reset to the first after its last reset edge, so a load that the engine has
@@ -593,14 +596,16 @@ given below.
      - The beat is held and the engine waits. No stream beat is accepted
        and no data is lost.
    * - Core reset during an update
-     - The update is cut short. A complete update follows the next enable.
+     - The update is cut short. A complete update follows at once if the
+       enable is still set, or else at the next enable.
    * - Enable cleared during the FFT or spectral pass
      - The engine stops at the end of the pair without an update, and the
        partial average is abandoned. If the enable is set again before the
        pair ends, the average continues.
-   * - Enable cleared after the final pass has started
-     - The update is sent and its settle wait completes, then the engine
-       stops.
+   * - Enable cleared after the final pass has started, or while an
+       update is sent or settles
+     - An update that has started, whatever its cause, is sent whole and
+       its settle wait completes before the engine stops.
    * - Enable cleared during a capture
      - The capture is abandoned at once and PAIR_COUNT is unchanged.
    * - Marker on beats 1 to 255 of a block, or during the settle wait
