@@ -54,9 +54,22 @@ module imdc_capture (
 
   logic [STREAMS-1:0] full;
   logic [STREAMS-1:0] idle;
+  logic [STREAMS-1:0] hunting;
+  logic [STREAMS-1:0] leading;
+  logic [STREAMS-1:0] marker;
+  logic [STREAMS-1:0] hunt_beat;
+  logic [STREAMS-1:0] taken;
+  logic [STREAMS-1:0] settle_ok;
   logic               begin_capture;
   logic               drop;
   logic               finish;
+  logic               first_marker;
+  logic               window_step;
+  logic               expired;
+  logic [4:0]         window_q;
+  logic               window_clk;
+  logic signed [2:0]  lead_q;
+  logic signed [2:0]  lead_now;
 
   logic [STREAMS-1:0][1:0]  write_enable;
   logic [STREAMS-1:0][6:0]  write_address;
@@ -82,16 +95,65 @@ module imdc_capture (
   end
 
   // ==========================================================================
+  // Marker pairing
+  // ==========================================================================
+
+  // A stream that takes its marker while the other still hunts keeps its
+  // block only if the other's marker is among that stream's next 32 beats.
+  // Otherwise the partner was dropped before the capture started, so the
+  // leading stream returns to the hunt and waits for the next block.
+  assign first_marker = (marker[0] & hunting[1] & ~marker[1]) | (marker[1] & hunting[0] & ~marker[0]);
+  assign window_step  = (leading[0] & hunt_beat[1]) | (leading[1] & hunt_beat[0]);
+  assign expired      = &window_q;
+
+  imdc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (first_marker | window_step | reset),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (reset || first_marker) begin
+      window_q <= '0;
+    end else begin
+      window_q <= window_q + 5'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Settle wait lockstep
+  // ==========================================================================
+
+  // lead_q counts the reference's dropped beats less the observation's. A
+  // stream may take a beat two edges ahead only if its lead stays within two
+  // even when it also takes the beat already allowed and the other takes none.
+  assign lead_now     = lead_q + $signed({2'b00, taken[0]}) - $signed({2'b00, taken[1]});
+  assign settle_ok[0] = ref_tready ? (lead_now <= 3'sd0) : (lead_now <= 3'sd1);
+  assign settle_ok[1] = obs_tready ? (lead_now >= 3'sd0) : (lead_now >= -3'sd1);
+
+  always_ff @(posedge clk) begin
+    if (reset || !discard) begin
+      lead_q <= '0;
+    end else begin
+      lead_q <= lead_now;
+    end
+  end
+
+  // ==========================================================================
   // Per-stream handshake and beat count
   // ==========================================================================
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    localparam int OTHER = 1 - s;
+
     capture_state_t state_q;
     logic           tready_q;
     logic           valid_q;
     logic           user_q;
     logic           capture_ready_q;
     logic           capture_seen_q;
+    logic           ready_seen_q;
     logic [63:0]    data_q;
     logic           data_clk;
     logic [7:0]     count_q;
@@ -121,16 +183,22 @@ module imdc_capture (
         valid_q        <= 1'b0;
         user_q         <= 1'b0;
         capture_seen_q <= 1'b0;
+        ready_seen_q   <= 1'b0;
       end else begin
         valid_q        <= tvalid[s];
         user_q         <= tuser[s];
         capture_seen_q <= capture_ready_q;
+        ready_seen_q   <= tready_q;
       end
     end
 
     // A beat is counted only if tready was raised for the capture, so beats
     // taken during the settle wait never enter a block.
-    assign beat = valid_q & capture_seen_q;
+    assign beat         = valid_q & capture_seen_q;
+    assign taken[s]     = valid_q & ready_seen_q;
+    assign marker[s]    = hunting[s] & beat & user_q;
+    assign hunt_beat[s] = hunting[s] & beat & ~user_q;
+    assign leading[s]   = ((state_q == FILL) | (state_q == FULL)) & hunting[OTHER];
 
     always_comb begin
       next_state  = state_q;
@@ -146,14 +214,16 @@ module imdc_capture (
             end
           end
           HUNT: begin
-            if (beat && user_q) begin
+            if (marker[s]) begin
               next_state  = FILL;
               write       = 1'b1;
               beat_number = 8'd0;
             end
           end
           FILL: begin
-            if (beat) begin
+            if (leading[s] && expired && hunt_beat[OTHER]) begin
+              next_state = HUNT;
+            end else if (beat) begin
               write = 1'b1;
               if (count_q == 8'd255) begin
                 next_state = FULL;
@@ -161,7 +231,9 @@ module imdc_capture (
             end
           end
           default: begin
-            if (finish) begin
+            if (leading[s] && expired && hunt_beat[OTHER]) begin
+              next_state = HUNT;
+            end else if (finish) begin
               next_state = OFF;
             end
           end
@@ -183,13 +255,14 @@ module imdc_capture (
       end else begin
         state_q         <= next_state;
         capture_ready_q <= capture_ready;
-        tready_q        <= capture_ready || (discard && next_state == OFF);
+        tready_q        <= capture_ready || (discard && next_state == OFF && settle_ok[s]);
       end
     end
 
     assign tready[s]  = tready_q;
     assign full[s]    = (state_q == FULL);
     assign idle[s]    = (state_q == OFF);
+    assign hunting[s] = (state_q == HUNT);
 
     // beat counter
     imdc_clock_gate u_count_gate (
