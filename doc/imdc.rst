@@ -34,7 +34,8 @@ Unit               Function
 =================  ===========================================================
 Capture            Accepts 256 beats (512 samples) per stream into two
                    working banks per stream. Each stream runs on its own
-                   handshake and starts at its block marker.
+                   handshake and starts at its block marker, and the two
+                   markers are paired to one block.
 FFT                Radix-2 decimation in frequency, 9 stages, in place,
                    scaled by one half per stage. With two butterfly units one
                    unit works on each stream in lockstep, so one address
@@ -75,9 +76,17 @@ one. Each block pair of the average is captured, transformed and passed
 through the spectral units, which add it into the averaging banks. After
 the last pair the engine runs the final pass and the Newton step, sends the
 eight coefficients, and waits the settle time before it starts the next
-average. During the settle wait both streams are accepted and discarded,
-and the next capture starts at a block marker after it. No pair measured
+average. During the settle wait both streams are accepted and discarded in
+step, so the two streams drop the same beats to within two, and the next
+capture starts at the next pair of markers of one block. No pair measured
 with the old coefficients therefore enters an average.
+
+A capture pairs its two markers. A stream that takes its marker while the
+other still hunts keeps its block only if the other stream's marker
+follows within 32 of that stream's beats, and otherwise hunts again. This
+realigns the streams after a core reset or an abandoned capture, which can
+leave them a few beats apart (interface specification, sections 2.2 and
+2.3).
 
 Coefficient loads apply only between averages, either in IDLE or after the
 settle wait of an update. After a load, and after a core reset, the engine
@@ -102,8 +111,9 @@ Code  State     Activity
 1     SEND      Eight beats on the coefficient port, until the last is
                 accepted.
 2     SETTLE    Wait of the committed SETTLE value in core cycles, streams
-                discarded.
-3     CAPTURE   Streams accepted, beats before each stream's marker dropped.
+                discarded in step.
+3     CAPTURE   Streams accepted, beats before each stream's marker dropped,
+                markers paired to one block.
 4     FFT       Both blocks transformed.
 5     SPECTRAL  Spectral pass with the averaging read-modify-write.
 6     FINAL     Final pass into the term sums.

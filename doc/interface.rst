@@ -181,9 +181,23 @@ stream's ``tready`` stays low until the next capture, so a stream that
 finishes first waits for the other. PAIR_COUNT increments when both
 streams are complete.
 
-During the settle wait both ``tready`` are high and all beats are accepted
-and dropped, markers included. In the other states, and in core reset,
-both ``tready`` are low.
+The two markers of a capture are paired to one block. When one stream
+takes its marker while the other stream is still dropping beats, the first
+stream keeps its block only if the other stream's marker is among the next
+32 beats that the other stream accepts. Otherwise the first stream drops
+the beats it has taken and hunts for its next marker with ``tready`` high.
+The window is counted in beats, so a ``tvalid`` gap of any length on either
+stream does not change the outcome. With both streams valid and their
+markers on corresponding beats, the capture of a block takes 256 cycles.
+
+During the settle wait the beats of both streams are accepted and dropped,
+markers included, and the two streams are kept in step. A stream's
+``tready`` is lowered once the stream has dropped two beats more than the
+other, counting the beat that its ``tready`` may still take at the next
+edge, so the numbers of beats dropped on the two streams never differ by
+more than two. With ``tvalid`` high on both streams both ``tready`` are high
+for the whole wait. In the other states, and in core reset, both ``tready``
+are low.
 
 2.3 Front end obligations
 -------------------------
@@ -191,16 +205,38 @@ both ``tready`` are low.
 The front end must send both streams with the same block structure, a
 marker every 256 beats, and the markers on corresponding beats, that is on
 beats whose samples belong to the same instant apart from the fractional
-delay that the rotator removes. Because each stream discards beats until
-its marker, a core reset during capture cannot leave the streams
-misaligned.
+delay that the rotator removes.
+
+When a capture starts, the next beats of the two streams must lie fewer
+than 32 beats apart in that block structure. In normal operation the engine
+keeps this itself, because every capture stops both streams at the end of
+the same block and the settle wait drops the same beats from both to
+within two. After a core reset or an abandoned capture, both streams stop
+together and the settle wait keeps their distance, so the distance is the
+one that the front end had when ``tready`` fell. A ``tvalid`` gap of a few
+cycles on either stream leaves a distance of a few beats, far inside the
+bound. A front end whose streams can drift further apart must bring them
+back together before the next capture.
+
+Within the bound, the capture pairs the markers of one block. If the
+partner of a stream's next marker was dropped before the capture started,
+the other stream's next marker belongs to the following block and lies at
+least 224 beats away. The first stream therefore finds no partner within
+32 beats and returns to the hunt, and both streams then take the marker of
+the following block. Streams 32 to 223 beats apart find no pair, and the
+engine stays in CAPTURE until the front end brings them together or the
+enable is cleared. A pair of different blocks is never formed below 224
+beats.
 
 The settle time (SETTLE, in core cycles) must cover the predistorter's
 latency from the acceptance of the last coefficient beat to the first
 sample produced with the new coefficients, plus the largest number of beats
 that the front end holds per stream while ``tready`` is low. Those beats
-drain at one per cycle during the settle wait, so no beat captured after it
-was produced with the old coefficients.
+drain at one per cycle during the settle wait while both streams are
+valid, so no beat captured after it was produced with the old
+coefficients. Because the streams are kept in step, a ``tvalid`` gap on
+one stream also holds the other, and SETTLE must cover the gaps expected
+during the wait as well.
 
 3 Coefficient port
 ==================
@@ -575,9 +611,17 @@ given below.
      - The update is sent and its settle wait completes, then the engine
        stops.
    * - Enable cleared during a capture
-     - The capture is abandoned at once and PAIR_COUNT is unchanged.
+     - The capture is abandoned at once and PAIR_COUNT is unchanged. The
+       next capture pairs the markers of one block (section 2.3).
    * - Marker on beats 1 to 255 of a block, or during the settle wait
      - Ignored, or dropped with the beat.
+   * - Marker on one stream while the other stream's marker is not among
+       its next 32 beats
+     - The first stream's beats are dropped and it hunts for its next
+       marker (section 2.2).
+   * - ``tvalid`` low on one stream during the settle wait
+     - The other stream's ``tready`` falls once it has dropped two beats
+       more. The wait still ends after SETTLE cycles.
 
 7 Releases
 ==========
@@ -592,7 +636,11 @@ The releases differ at the ports and registers only as listed below.
      - Difference
    * - 1.0, 1.1.x
      - FLAGS is read-only. A write to FLAGS is ignored and completes with
-       OKAY, so flags are cleared only by clear or by a core reset.
+       OKAY, so flags are cleared only by clear or by a core reset. During
+       the settle wait both ``tready`` are high throughout, and each stream
+       starts its capture at its own next marker without pairing.
    * - 1.2
-     - A write to FLAGS clears the selected flags (section 4.5). Ports,
-       addresses and every other field are those of 1.1.x.
+     - A write to FLAGS clears the selected flags (section 4.5). The settle
+       wait keeps the streams in step and the capture pairs the markers of
+       one block (section 2.2). Ports, addresses and every other field are
+       those of 1.1.x.
