@@ -73,8 +73,7 @@
       "+test=handshake +seed=3",
       "+test=limits",
       "+test=closed_loop",
-      "+test=core_reset",
-      "+test=axil_reset",
+      "+test=core_reset,axil_reset",
       "+test=config",
       "+test=flags_strobe",
       "+test=flags_timing",

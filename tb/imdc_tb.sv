@@ -24,6 +24,7 @@ module imdc_tb;
   localparam int KIND_BLOCK  = 1;
   localparam int KIND_CLOSED = 2;
   localparam int KIND_SYNC   = 3;
+  localparam int KIND_FLOW   = 4;
 
   localparam logic [31:0] ID_VALUE = 32'h494D_4443;
 
@@ -235,6 +236,7 @@ module imdc_tb;
         "block":  entry_kind[entry_total] = KIND_BLOCK;
         "closed": entry_kind[entry_total] = KIND_CLOSED;
         "sync":   entry_kind[entry_total] = KIND_SYNC;
+        "flow":   entry_kind[entry_total] = KIND_FLOW;
         default:  entry_kind[entry_total] = KIND_END;
       endcase
       entry_first[entry_total]  = first;
@@ -304,6 +306,7 @@ module imdc_tb;
 
   int           coef_backpressure;
   int           updates_done;
+  int           update_base;
   longint       update_cycle;
   int           coef_beat;
   logic [35:0]  coef_words   [MAX_UPDATES][8];
@@ -313,9 +316,10 @@ module imdc_tb;
   bit           coef_was_valid;
   logic [39:0]  coef_held;
 
-  initial begin
+  function automatic void coef_defaults();
     coef_backpressure = 0;
     updates_done      = 0;
+    update_base       = 0;
     update_cycle      = 0;
     coef_beat         = 0;
     coef_fire         = 1'b0;
@@ -326,7 +330,15 @@ module imdc_tb;
       coef_latest[index]  = '0;
       coef_pending[index] = '0;
     end
-  end
+  endfunction
+
+  initial coef_defaults();
+
+  // Script update numbers lag the port's count by update_base once a run has
+  // accepted an outcome with one update fewer.
+  function automatic int updates_seen();
+    return updates_done - update_base;
+  endfunction
 
   function automatic void coef_tick();
     logic [39:0] observed;
@@ -382,11 +394,21 @@ module imdc_tb;
   logic [63:0]  closed_beats [BLOCK_BEATS];
   int           closed_entry;
 
-  initial begin
-    guard_update = 0;
-    releases     = 0;
-    closed_entry = -1;
+  // flow anchor and planned stalls
+  longint       flow_anchor;
+  int           anchor_update;
+  longint       stall_beat   [2];
+  int           stall_left   [2];
+
+  function automatic void source_defaults();
+    guard_update  = 0;
+    releases      = 0;
+    closed_entry  = -1;
+    flow_anchor   = 0;
+    anchor_update = 0;
     for (int stream = 0; stream < 2; stream++) begin
+      stall_beat[stream]   = -1;
+      stall_left[stream]   = 0;
       gap_percent[stream]  = 0;
       source_fire[stream]  = 1'b0;
       source_entry[stream] = 0;
@@ -395,7 +417,9 @@ module imdc_tb;
       source_user[stream]  = 1'b0;
       source_data[stream]  = '0;
     end
-  end
+  endfunction
+
+  initial source_defaults();
 
   // Observation of a closed-loop pair: the error block plus each basis block
   // times the coefficient last received, as the predistorter forms it
@@ -426,7 +450,13 @@ module imdc_tb;
     end
   endfunction
 
+  // A flow entry repeats its blocks on both streams without end, so beat g
+  // of either stream belongs to the same instant.
   function automatic logic [63:0] block_beat(input int stream, input int entry, input int beat);
+    if (entry_kind[entry] == KIND_FLOW) begin
+      return block_memory[int'(((stream == 0) ? entry_first[entry] : entry_second[entry])
+                               + (beat / BLOCK_BEATS) % entry_third[entry]) * BLOCK_BEATS + beat % BLOCK_BEATS];
+    end
     if (entry_kind[entry] == KIND_CLOSED && stream == 1) begin
       return closed_beats[beat];
     end
@@ -442,14 +472,14 @@ module imdc_tb;
   function automatic bit stale_marker(input int entry, input int count);
     if (longint'(count) % STALE_SPACING != 0 || entry_first[entry] == 0) return 1'b0;
     if (entry_second[entry] < 2 * STALE_SPACING) return 1'b0;
-    if (updates_done < int'(entry_first[entry])) return 1'b1;
+    if (updates_seen() < int'(entry_first[entry])) return 1'b1;
     return cycle - update_cycle + STALE_SPACING < entry_second[entry];
   endfunction
 
   function automatic bit sync_done(input int entry);
     int phase;
     if (entry_first[entry] == 0) return releases >= int'(entry_second[entry]);
-    if (updates_done < int'(entry_first[entry])) return 1'b0;
+    if (updates_seen() < int'(entry_first[entry])) return 1'b0;
     if (cycle - update_cycle < entry_second[entry] + SETTLE_MARGIN) return 1'b0;
     phase = release_phase(entry_third[entry]);
     return phase == 2 || phase == int'(cycle % 2);
@@ -461,6 +491,10 @@ module imdc_tb;
     bit  ready;
 
     ready = (stream == 0) ? ref_tready : obs_tready;
+    if (stream == 0 && anchor_update != updates_done) begin
+      anchor_update = updates_done;
+      flow_anchor   = longint'(source_count[0]);
+    end
 
     // beat taken at the last edge
     if (source_fire[stream]) begin
@@ -472,7 +506,7 @@ module imdc_tb;
         marker_cycle[entry] = cycle;
       end
       source_count[stream]++;
-      if (entry_kind[entry] != KIND_SYNC && source_count[stream] == BLOCK_BEATS) begin
+      if ((entry_kind[entry] == KIND_BLOCK || entry_kind[entry] == KIND_CLOSED) && source_count[stream] == BLOCK_BEATS) begin
         entry_end[stream][entry] = cycle;
         source_entry[stream]++;
         source_count[stream] = 0;
@@ -489,7 +523,9 @@ module imdc_tb;
       end
       entry = source_entry[stream];
       kind  = entry_kind[entry];
-      if (kind != KIND_END && !random_percent(gap_percent[stream])) begin
+      if (kind == KIND_FLOW && stall_left[stream] > 0 && longint'(source_count[stream]) == stall_beat[stream]) begin
+        stall_left[stream]--;
+      end else if (kind != KIND_END && !random_percent(gap_percent[stream])) begin
         if (kind == KIND_SYNC) begin
           source_data[stream] = {random_below(32'hFFFF_FFFF), random_below(32'hFFFF_FFFF)};
           source_user[stream] = stale_marker(entry, source_count[stream]);
@@ -499,7 +535,7 @@ module imdc_tb;
             closed_entry = entry;
           end
           source_data[stream] = block_beat(stream, entry, source_count[stream]);
-          source_user[stream] = (source_count[stream] == 0);
+          source_user[stream] = (source_count[stream] % BLOCK_BEATS == 0);
         end
         source_valid[stream] = 1'b1;
       end
@@ -553,7 +589,7 @@ module imdc_tb;
   int           axil_low_ticks;
   int           core_low_cycles;
 
-  initial begin
+  function automatic void master_defaults();
     bready_backpressure = 0;
     rready_backpressure = 0;
     write_order         = 0;
@@ -597,7 +633,9 @@ module imdc_tb;
     arvalid             = 1'b0;
     rready              = 1'b0;
     axil_rst_n          = 1'b0;
-  end
+  endfunction
+
+  initial master_defaults();
 
   function automatic void abort_axil();
     if (write_active) writes_finished++;
@@ -783,6 +821,7 @@ module imdc_tb;
   int           plan_core_rise;
   int           plan_axil_fall;
   int           plan_axil_rise;
+  int           plan_axil_pin;
   int           plan_master_lag;
   int           plan_writes;
 
@@ -831,18 +870,21 @@ module imdc_tb;
     plan_core_rise  = NONE;
     plan_axil_fall  = NONE;
     plan_axil_rise  = NONE;
+    plan_axil_pin   = NONE;
     plan_master_lag = 2;
     plan_writes     = 0;
     probe_on        = 1'b0;
   endfunction
 
-  initial begin
+  function automatic void timed_defaults();
     timed_busy   = 1'b0;
     timed_start  = 0;
     timed_length = 0;
     timed_strict = 1'b0;
     timed_plan_clear();
-  end
+  endfunction
+
+  initial timed_defaults();
 
   function automatic longint later_edge(input longint first, input longint second);
     return (first > second) ? first : second;
@@ -859,6 +901,7 @@ module imdc_tb;
     offset = cycle - timed_start;
     if (offset == longint'(plan_core_fall)) rst_n = 1'b0;
     if (offset == longint'(plan_core_rise)) rst_n = 1'b1;
+    if (offset == longint'(plan_axil_pin)) axil_rst_n = 1'b0;
   endfunction
 
   function automatic void present_write(input int index, input int tick);
@@ -918,7 +961,7 @@ module imdc_tb;
     // a probe read completes, and the next one starts on its own tick
     if (probe_on && timed_r_fire) probe_record();
     if (probe_on && tick % PROBE_TICKS == 0) begin
-      if (updates_done >= probe_update) begin
+      if (updates_seen() >= probe_update) begin
         timed_length = tick;
       end else begin
         edge_ar     = -1;
@@ -930,7 +973,7 @@ module imdc_tb;
     end
 
     // AXI4-Lite reset pin, and the master's own reset after its lag
-    if (tick == plan_axil_fall) axil_rst_n = 1'b0;
+    if (tick == plan_axil_fall && plan_axil_pin == NONE) axil_rst_n = 1'b0;
     if (tick == plan_axil_rise) axil_rst_n = 1'b1;
     master_reset = plan_axil_fall != NONE && tick >= plan_axil_fall + plan_master_lag
                    && (plan_axil_rise == NONE || tick < plan_axil_rise);
@@ -1052,7 +1095,8 @@ module imdc_tb;
   endfunction
 
   // Kind 1: performed at A+1 and taken. 2: performed at A+1, response left
-  // to the reset. 0: dropped, bvalid never rose.
+  // to the reset. 0: dropped, bvalid never rose. 3: completed and taken, with
+  // bvalid at A+1 or later.
   function automatic void check_timed_response(input int index, input int kind);
     longint edge_a;
     edge_a = write_edge(index);
@@ -1064,6 +1108,14 @@ module imdc_tb;
     end
     if (edge_a < 0) begin
       fail($sformatf("timed write %0d: AW at %0d, W at %0d, not both transferred", index, edge_aw[index], edge_w[index]));
+      return;
+    end
+    if (kind == 3) begin
+      if (edge_bvalid[index] < edge_a + 2 || edge_b[index] < 0) begin
+        fail($sformatf("timed write %0d at edge %0d: bvalid rose at edge %0d and B was taken at edge %0d",
+                       index, edge_a, edge_bvalid[index], edge_b[index]));
+      end
+      if (timed_bresp[index] != 2'b00) fail($sformatf("timed write %0d: bresp %0d", index, timed_bresp[index]));
       return;
     end
     if (edge_bvalid[index] != edge_a + 2) begin
@@ -1108,7 +1160,7 @@ module imdc_tb;
   logic [31:0]  located_mask;
   int           release_shift;
 
-  initial begin
+  function automatic void flag_defaults();
     located_mask  = '0;
     release_shift = -1;
     for (int phase = 0; phase < 2; phase++) begin
@@ -1117,7 +1169,9 @@ module imdc_tb;
         last_clear[phase][index] = -64'h7FFF_FFFF;
       end
     end
-  end
+  endfunction
+
+  initial flag_defaults();
 
   // Phase of the cycle at which a sync entry releases its block: 2 for any,
   // 0x10 + p for phase p, and 0x1000 + 16 * flag + gap for the phase that
@@ -1272,7 +1326,7 @@ module imdc_tb;
     check_timed_read(0, relative, expected, 32'hFFFF_FFFF);
     check_timed_response(0, 1);
 
-    while (updates_done < update) @(negedge clk);
+    while (updates_seen() < update) @(negedge clk);
     axil_read(12'h00C, data, aborted);
     expected = flags_after(anchor, edge_a, 64'h7FFF_FFFF_FFFF);
     if (data != expected) begin
@@ -1326,6 +1380,13 @@ module imdc_tb;
         plan_axil_rise  = int'(second);
         plan_master_lag = int'(third);
       end
+      // pin on a chosen clk cycle, the master reset from the next tick
+      "axil_pin": begin
+        plan_axil_pin   = int'(first);
+        plan_axil_fall  = int'((first + 1) / 2);
+        plan_axil_rise  = int'(second);
+        plan_master_lag = int'(third);
+      end
       "run": timed_run(next_tick_cycle(), int'(first), second[0]);
       "check_read": check_timed_read(index, second, third[31:0], fourth[31:0]);
       "check_either": begin
@@ -1350,10 +1411,12 @@ module imdc_tb;
   bit      started;
   longint  watchdog_limit;
 
-  initial begin
+  function automatic void edge_defaults();
     started        = 1'b0;
     watchdog_limit = 64'd2_000_000;
-  end
+  endfunction
+
+  initial edge_defaults();
 
   always @(negedge clk) begin
     if (!finished) begin
@@ -1366,7 +1429,7 @@ module imdc_tb;
       if (core_low_cycles >= RESET_LATENCY && (ref_tready || obs_tready || coef_valid)) begin
         fail_once(0, "stream ready or coefficient valid high in core reset");
       end
-      if (guard_update != 0 && updates_done >= guard_update) begin
+      if (guard_update != 0 && updates_seen() >= guard_update) begin
         guard_update = 0;
       end
 
@@ -1462,7 +1525,7 @@ module imdc_tb;
   function automatic void choose(input bit first_matches, input bit second_matches, input string what);
     alternatives = alternatives & {second_matches, first_matches};
     if (alternatives == 2'b00) begin
-      fail({what, " matches neither the old nor the new configuration throughout"});
+      fail({what, " matches neither of the two outcomes throughout"});
     end
   endfunction
 
@@ -1492,7 +1555,26 @@ module imdc_tb;
     end
   endfunction
 
-  initial begin
+  // Later tests of one run start from the defaults of every agent, with
+  // both resets applied again on the same axil_clk phase as at time zero.
+  task automatic restart_bench();
+    background_on = 1'b0;
+    while (read_lock || timed_busy) @(negedge clk);
+    @(negedge clk);
+    while (axil_clk) @(negedge clk);
+    coef_defaults();
+    source_defaults();
+    master_defaults();
+    timed_defaults();
+    flag_defaults();
+    edge_defaults();
+    reported       = '0;
+    script_line    = 0;
+    script_command = "start";
+    cycle          = 0;
+  endtask
+
+  task automatic run_test(input longint seed, input bit trace);
     int           file;
     string        line;
     logic [31:0]  build_word;
@@ -1503,27 +1585,15 @@ module imdc_tb;
     longint       third;
     longint       fourth;
     longint       fifth;
-    longint       seed;
     longint       deadline;
     logic [31:0]  data;
     logic [35:0]  word_seen;
     bit           aborted;
     bit           matched;
-    bit           trace;
 
     rst_n        = 1'b0;
     alternatives = 2'b11;
-    trace        = $test$plusargs("trace");
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'h0000_0100_0000_01B3);
-    if (!$value$plusargs("cases=%s", case_folder)) begin
-      case_folder = "tests/cases";
-    end
     case_path    = {case_folder, "/", test_name};
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
@@ -1600,7 +1670,7 @@ module imdc_tb;
 
       // events
       end else if (word == "wait_update") begin
-        while (updates_done < int'(first)) @(negedge clk);
+        while (updates_seen() < int'(first)) @(negedge clk);
       end else if (word == "wait_cycles") begin
         wait_cycles(first);
       end else if (word == "wait_beats") begin
@@ -1618,6 +1688,11 @@ module imdc_tb;
         end
       end else if (word == "release") begin
         releases++;
+      end else if (word == "stall") begin
+        stall_beat[first[0]] = flow_anchor + BLOCK_BEATS * second + third;
+        stall_left[first[0]] = int'(fourth);
+      end else if (word == "flow_wait") begin
+        while (longint'(source_count[first[0]]) < flow_anchor + BLOCK_BEATS * second + third) @(negedge clk);
       end else if (word == "guard") begin
         guard_update = int'(first);
 
@@ -1641,10 +1716,10 @@ module imdc_tb;
 
       // coefficient port
       end else if (word == "coef" || word == "coefalt") begin
-        if (updates_done < int'(first)) begin
+        if (updates_seen() < int'(first)) begin
           fail($sformatf("update %0d not received", first));
         end else begin
-          word_seen = coef_words[int'(first) - 1][second[2:0]];
+          word_seen = coef_words[int'(first) - 1 + update_base][second[2:0]];
           if (word == "coef" && word_seen != third[35:0]) begin
             fail($sformatf("update %0d coefficient %0d is %09x, expected %09x", first, second, word_seen, third[35:0]));
           end
@@ -1654,9 +1729,16 @@ module imdc_tb;
           end
         end
       end else if (word == "updates") begin
-        if (updates_done != int'(first)) begin
-          fail($sformatf("%0d updates sent, expected %0d", updates_done, first));
+        if (updates_seen() != int'(first)) begin
+          fail($sformatf("%0d updates sent, expected %0d", updates_seen(), first));
         end
+      end else if (word == "updatesalt") begin
+        choose(updates_seen() == int'(first), updates_seen() == int'(second),
+               $sformatf("%0d updates sent", updates_seen()));
+        update_base = updates_done - int'(first);
+      end else if (word == "coefheld") begin
+        choose(coef_latest[first[2:0]] == second[35:0], coef_latest[first[2:0]] == third[35:0],
+               $sformatf("coefficient %0d last sent (%09x)", first, coef_latest[first[2:0]]));
 
       // traffic shape
       end else if (word == "backpressure") begin
@@ -1698,6 +1780,37 @@ module imdc_tb;
 
     script_command = "end";
     wait_cycles(4);
+  endtask
+
+  // +test= takes one test or several separated by commas
+  initial begin
+    string   tests;
+    longint  seed;
+    bit      trace;
+    int      first_error;
+    int      start;
+
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+
+    start = 0;
+    for (int index = 0; index <= tests.len(); index++) begin
+      if (index < tests.len() && tests[index] != ",") continue;
+      test_name = tests.substr(start, index - 1);
+      if (start > 0) restart_bench();
+      first_error = errors;
+      run_test(seed, trace);
+      $display("test %s: %0d error(s)", test_name, errors - first_error);
+      start = index + 1;
+    end
     finish_run();
   end
 

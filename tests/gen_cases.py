@@ -263,10 +263,15 @@ class Run:
         self.update_number = 0
         self.average_number = 0
         self.holds = 0
+        self.flow = False
 
     # script lines
     def emit(self, word, *arguments):
         fields = [word] + ["%x" % (value & ((1 << 64) - 1)) for value in arguments]
+        self.script.append(" ".join(fields))
+
+    def timed(self, part, *arguments):
+        fields = ["timed", part] + ["%x" % (value & ((1 << 64) - 1)) for value in arguments]
         self.script.append(" ".join(fields))
 
     # blocks
@@ -447,7 +452,8 @@ class Run:
         return self.update_number
 
     def settle_wait(self, number):
-        self.stream.append(("sync", number, self.committed.settle))
+        if not self.flow:
+            self.stream.append(("sync", number, self.committed.settle))
         self.cycles += self.committed.settle + SETTLE_MARGIN + 300
 
     def apply_load(self):
@@ -483,12 +489,14 @@ class Run:
         return model.predistorter(basis_blocks, error_block, branch.port_coefs)
 
     def pair_entry(self, pair, tag):
+        self.cycles += 6000
+        if self.flow:
+            return None
         kind = pair[0]
         if kind == "block":
             self.stream.append(("block", self.block_id(pair[1]), self.block_id(pair[2]), tag))
         else:
             self.stream.append(("closed", self.block_id(pair[1]), pair[2], tag))
-        self.cycles += 6000
         return len(self.stream) - 1
 
     def cross(self, branch, pair, delay):

@@ -82,10 +82,6 @@ class FlagsRun(cases.Run):
     def flags(self):
         return self.branches[0].flags
 
-    def timed(self, part, *arguments):
-        fields = ["timed", part] + ["%x" % (value & ((1 << 64) - 1)) for value in arguments]
-        self.script.append(" ".join(fields))
-
     def flags_write(self, data, strobe, address=FLAGS):
         self.write(address, data, strobe)
         self.read(FLAGS, self.flags)
