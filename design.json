@@ -77,7 +77,8 @@
       "+test=config",
       "+test=flags_strobe",
       "+test=flags_timing",
-      "+test=flags_reset"
+      "+test=flags_reset",
+      "+test=reset_write"
     ]
   },
   "spec": "doc/imdc.rst",

@@ -1200,6 +1200,67 @@ def run_config():
 
 
 # ----------------------------------------------------------------------------
+# Writes accepted as a core reset starts
+# ----------------------------------------------------------------------------
+
+def held_load(run, tick, init):
+    """Load written with AW and W at tick 1 or 2 of a timed run whose rst_n
+    falls at its start, so the core is in reset from the edge of tick 1."""
+    run.write_init(init)
+    run.timed("plan")
+    run.timed("write", 0, tick, tick, CMD, CMD_LOAD, 0xF)
+    run.timed("core", 0, 12)
+    run.timed("run", 24, 0)
+    run.timed("check_response", 0, 3)
+    run.core_reset_state()
+    run.load_pending = True
+    run.poll(STATUS, 0, 1 << 8, 2000)
+    run.apply_load()
+    run.check_coef_registers()
+    run.read(STATUS, STATE_IDLE, 0x317)
+    run.check_counters()
+
+
+def run_reset_write():
+    run = Run("reset_write", 1111)
+    rng = run.rng
+    bands = [(20, 200), (300, 480)]
+    gains = random_gains(rng, 2)
+    ranges = ranges_of([(300, 200)] + bands)
+
+    # load at the first edge of the reset, then an average that raises pr_zero[0]
+    run.configure(count=1, delay=0, term_en=0x07, ranges=ranges, settle=256)
+    held_load(run, 1, [(12345, -2345)] * 8)
+    run.checks_after(run.start(), terms=False)
+    pairs = [open_pair(rng, bands, gains, 0) for _ in range(2)]
+    run.checks_after(run.average(pairs))
+    assert run.branches[0].flags & 1
+    run.hold()
+    run.poll_state(STATE_CAPTURE, 4000)
+    run.stop()
+    run.poll_state(STATE_IDLE, 2000)
+
+    # FLAGS write at the first edge: the reset clears every flag
+    run.timed("plan")
+    run.timed("write", 0, 1, 1, FLAGS, 0x00000001, 0xF)
+    run.timed("core", 0, 12)
+    run.timed("run", 24, 0)
+    run.timed("check_response", 0, 3)
+    run.core_reset_state()
+    run.read(FLAGS, 0)
+    run.check_counters()
+
+    # load at the second edge of the reset
+    held_load(run, 2, [(-23456, 3456 + 8 * index) for index in range(8)])
+    run.release()
+    run.checks_after(run.start(), terms=False)
+    pairs = [open_pair(rng, bands, gains, 0) for _ in range(2)]
+    run.checks_after(run.average(pairs))
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1212,7 +1273,8 @@ NAME.blocks   stream blocks, 256 beats each ($readmemh)
 NAME.basis    closed-loop basis and error blocks, 9 per set ($readmemh)
 """ % BANNER
 
-RUNS = [run_workload, run_handshake, run_limits, run_closed_loop, run_core_reset, run_axil_reset, run_config]
+RUNS = [run_workload, run_handshake, run_limits, run_closed_loop, run_core_reset, run_axil_reset, run_config,
+        run_reset_write]
 
 
 def main():
