@@ -1261,6 +1261,69 @@ def run_reset_write():
 
 
 # ----------------------------------------------------------------------------
+# AXI4-Lite reset with a load pending
+# ----------------------------------------------------------------------------
+
+def run_axil_reset_load():
+    run = Run("axil_reset_load", 1414)
+    kept = (1234, 0)
+    loaded = (999, 0)
+
+    # AW and W of the CTRL write at tick 1, the edge at clk offset 3, and
+    # axil_rst_n falling on the falling clk edge at the given offset
+    for fall in range(0, 8):
+        run.core_reset(12)
+        run.write(init_address(0, 0), kept[0])
+        run.write(CMD, CMD_LOAD)
+        run.poll(STATUS, 0, 1 << 8, 2000)
+        run.apply_load()
+        number = run.start()
+        run.hold()
+        run.check_update(number)
+        run.poll_state(STATE_CAPTURE, 4000)
+
+        run.write(init_address(0, 0), loaded[0])
+        run.write(CMD, CMD_LOAD)
+        run.read(STATUS, 1 << 8 | STATE_CAPTURE, 0x317)
+        rise = (fall + 21) // 2
+        run.timed("plan")
+        run.timed("write", 0, 1, 1, CTRL, 0, 0xF)
+        run.timed("bready", 0)
+        run.timed("axil_pin", fall, rise, 2)
+        run.timed("run", rise + 8, 0)
+
+        # the load is applied before the reset or discarded by it
+        run.axil_defaults()
+        applied = run.branches[0]
+        applied.coefs = [loaded] + [(0, 0)] * 7
+        discarded = applied.copy()
+        discarded.coefs = [kept] + [(0, 0)] * 7
+        run.branches = [applied, discarded]
+        run.emit("alt")
+        run.poll_state(STATE_IDLE, 2000)
+        run.read(STATUS, STATE_IDLE, 0x317)
+        run.check_coef_registers()
+        run.check_counters()
+        run.check_registers()
+
+        # only an applied load sends an update on the next enable
+        run.write(CTRL, 1)
+        run.poll_state(STATE_CAPTURE, 4000)
+        run.emit("coefheld", 0, model.coef_word(*loaded), model.coef_word(*kept))
+        number = run.send()
+        run.emit("updatesalt", number, number - 1)
+        run.check_coef_registers()
+        run.stop()
+        run.poll_state(STATE_IDLE, 2000)
+        run.release()
+        run.branches = [applied]
+    run.core_reset(12)
+    run.check_coef_registers()
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1274,7 +1337,7 @@ NAME.basis    closed-loop basis and error blocks, 9 per set ($readmemh)
 """ % BANNER
 
 RUNS = [run_workload, run_handshake, run_limits, run_closed_loop, run_core_reset, run_axil_reset, run_config,
-        run_reset_write]
+        run_reset_write, run_axil_reset_load]
 
 
 def main():
