@@ -1324,6 +1324,123 @@ def run_axil_reset_load():
 
 
 # ----------------------------------------------------------------------------
+# Stream alignment
+# ----------------------------------------------------------------------------
+
+def quarter_turn(block, turns):
+    for _ in range(turns):
+        block = [(-imag, real) for real, imag in block]
+    return block
+
+
+def flow_setup(run, settle):
+    """Both streams repeat four blocks, each a quarter turn on from the last.
+    A pair of corresponding blocks gives the same spectra whichever block it
+    is, while a pair one or two blocks apart turns the cross-spectrum."""
+    rng = run.rng
+    bands = [(20, 200), (300, 480)]
+    tones = random_tones(rng, bands, 3, 3000)
+    ref_block = tone_block(tones, 40.0, rng)
+    obs_block = tone_block(gained_tones(tones, bands, [complex(0.3, 0.2), complex(-0.25, 0.1)]), 40.0, rng)
+    refs = [quarter_turn(ref_block, turns) for turns in range(4)]
+    observations = [quarter_turn(obs_block, turns) for turns in range(4)]
+    ref_ids = [run.block_id(block) for block in refs]
+    obs_ids = [run.block_id(block) for block in observations]
+    assert ref_ids == list(range(ref_ids[0], ref_ids[0] + 4)) and obs_ids == list(range(obs_ids[0], obs_ids[0] + 4))
+    run.stream.append(("flow", ref_ids[0], obs_ids[0], 4))
+    run.flow = True
+
+    run.configure(count=1, delay=0, term_en=0x01, ranges=ranges_of([(0, 511)]), settle=settle)
+    aligned = run.cross(run.branches[0], ("block", ref_block, obs_block), 0)
+
+    def term_zero(spectra):
+        fields, _ = model.average([spectra, spectra], 1)
+        return model.term_accumulate(fields, 0x01, [0] * 8, [511] + [0] * 7)[0]
+    expected = term_zero(aligned)
+    for ref_turns in range(4):
+        for obs_turns in range(4):
+            spectra = model.process_pair(refs[ref_turns], observations[obs_turns], 0)
+            if ref_turns == obs_turns:
+                assert spectra == aligned, "aligned pairs differ"
+            else:
+                assert term_zero(spectra)[:2] != expected[:2], "a pair of blocks apart gives the aligned sums"
+    return ("block", ref_block, obs_block)
+
+
+def run_align_settle():
+    run = Run("align_settle", 1212)
+    pair = flow_setup(run, 257)
+
+    # observation three beats behind during the first settle wait
+    number = run.start()
+    run.emit("wait_update", number)
+    run.emit("stall", 1, 0, 40, 3)
+    run.checks_after(number, terms=False)
+    for _ in range(2):
+        run.checks_after(run.average([pair, pair]))
+
+    # reference three beats behind during a later settle wait
+    numbers = run.average([pair, pair])
+    run.emit("wait_update", numbers[0])
+    run.emit("stall", 0, 0, 40, 3)
+    run.checks_after(numbers)
+    for _ in range(2):
+        run.checks_after(run.average([pair, pair]))
+
+    # A shorter settle wait places the next capture one block after each
+    # update, so an abandoned capture can be placed within its block.
+    run.configure(settle=157)
+    run.checks_after(run.average([pair, pair]))
+    for position, init in zip(ABANDON_POSITIONS, ABANDON_INIT):
+        numbers = run.average([pair, pair])
+        run.check_update(numbers[0])
+        run.emit("stall", 1, 1, 8, 3)
+        run.emit("flow_wait", 0, 1, position)
+        run.stop()
+        run.poll_state(STATE_IDLE, 2000)
+        run.check_counters()
+        run.check_coef_registers()
+        run.check_terms()
+
+        # a load sends the coefficients and waits the settle time again
+        run.write_init(init)
+        run.write(CMD, CMD_LOAD)
+        run.poll(STATUS, 0, 1 << 8, 2000)
+        run.apply_load()
+        run.checks_after(run.start(), terms=False)
+        run.checks_after(run.average([pair, pair]))
+    run.finish()
+    return run
+
+
+ABANDON_POSITIONS = range(90, 111, 4)
+ABANDON_INIT = [[(1000 * position - 7 * index, 300 * index - position) for index in range(8)]
+                for position in ABANDON_POSITIONS]
+
+
+def run_align_reset():
+    run = Run("align_reset", 1313)
+    pair = flow_setup(run, 157)
+    run.checks_after(run.start(), terms=False)
+    run.checks_after(run.average([pair, pair]))
+
+    # core reset in the capture of the second pair of an average, with the
+    # observation three beats behind
+    for position in range(90, 111, 2):
+        run.average([pair, pair], abandon_at=1)
+        run.emit("stall", 1, 2, 8, 3)
+        run.emit("flow_wait", 0, 2, position)
+        run.core_reset(6)
+        run.emit("guard", run.update_number + 1)
+        number = run.send()
+        run.settle_wait(number)
+        run.checks_after(number, terms=False)
+        run.checks_after(run.average([pair, pair]))
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1337,7 +1454,7 @@ NAME.basis    closed-loop basis and error blocks, 9 per set ($readmemh)
 """ % BANNER
 
 RUNS = [run_workload, run_handshake, run_limits, run_closed_loop, run_core_reset, run_axil_reset, run_config,
-        run_reset_write, run_axil_reset_load]
+        run_reset_write, run_axil_reset_load, run_align_settle, run_align_reset]
 
 
 def main():
