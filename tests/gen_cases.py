@@ -1375,7 +1375,7 @@ def flow_setup(run, settle):
 
     def term_zero(spectra):
         fields, _ = model.average([spectra, spectra], 1)
-        return model.term_accumulate(fields, 0x01, [0] * 8, [511] + [0] * 7)[0]
+        return model.term_accumulate(fields, 0x01, [0] * 8, [511] + [0] * 7, [511] * 8, [0] * 8)[0]
     expected = term_zero(aligned)
     for ref_turns in range(4):
         for obs_turns in range(4):
@@ -1461,6 +1461,57 @@ def run_align_reset():
 
 
 # ----------------------------------------------------------------------------
+# Two bin ranges per term
+# ----------------------------------------------------------------------------
+
+def run_two_ranges():
+    run = Run("two_ranges", 1515)
+    rng = run.rng
+
+    # defaults, strobes and field limits of RANGE2
+    run.check_registers()
+    run.write(RANGE2 + 12, MASK32, strobe=0x3)
+    run.read(RANGE2 + 12, 0x000001FF)
+    run.write(RANGE2 + 12, 0xFFFF0045, strobe=0xC)
+    run.read(RANGE2 + 12, 0x01FF01FF)
+    run.write(RANGE2 + 28, 0x01230045)
+    run.read(RANGE2 + 28, 0x01230045)
+    run.read(RANGE + 28, 0)
+
+    # Term 0 holds a lower and an upper sideband. Term 1 overlaps both of
+    # them and keeps only the rest. Term 2 has an empty first range, and its
+    # second range takes bins 300 to 320 from term 3's first. Term 3's second
+    # range is empty, and disabled term 4 takes nothing.
+    ranges = [(40, 80), (60, 120), (200, 150), (300, 340), (100, 110), (0, 0), (0, 0), (0, 0)]
+    ranges2 = [(430, 470), (450, 490), (150, 320), (360, 300), (0, 511), (511, 0), (511, 0), (511, 0)]
+    bands = [(40, 120), (150, 200), (300, 340), (430, 490)]
+    gains = random_gains(rng, 4)
+    run.configure(count=1, delay=0, term_en=0x0F, ranges=ranges, ranges2=ranges2, settle=256)
+    run.check_registers()
+    run.checks_after(run.start(), terms=False)
+    for _ in range(2):
+        pairs = [open_pair(rng, bands, gains, 0) for _ in range(2)]
+        run.checks_after(run.average(pairs))
+
+    # Second ranges written during an average leave the next one alone, and
+    # a commit during that one applies them to the average after it.
+    def swap(entry):
+        run.configure(ranges2=[(250, 290), (200, 150), (0, 30), (150, 299), (511, 0), (511, 0), (511, 0), (511, 0)],
+                      commit=False)
+        run.check_registers()
+
+    def commit(entry):
+        run.write(CMD, CMD_COMMIT)
+    wide_bands = bands + [(0, 30), (250, 290)]
+    wide_gains = gains + random_gains(rng, 2)
+    for hooks in ({1: swap}, {1: commit}, None):
+        pairs = [open_pair(rng, wide_bands, wide_gains, 0) for _ in range(2)]
+        run.checks_after(run.average(pairs, hooks=hooks))
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1474,7 +1525,7 @@ NAME.basis    closed-loop basis and error blocks, 9 per set ($readmemh)
 """ % BANNER
 
 RUNS = [run_workload, run_handshake, run_limits, run_closed_loop, run_core_reset, run_axil_reset, run_config,
-        run_reset_write, run_axil_reset_load, run_align_settle, run_align_reset]
+        run_reset_write, run_axil_reset_load, run_align_settle, run_align_reset, run_two_ranges]
 
 
 def main():
