@@ -1095,10 +1095,11 @@ module imdc_tb;
   endfunction
 
   // Kind 1: performed at A+1 and taken. 2: performed at A+1, response left
-  // to the reset. 0: dropped, bvalid never rose. 3: completed and taken, with
-  // bvalid at A+1 or later.
+  // to the reset. 0: dropped, bvalid never rose. 3: held over the planned
+  // core reset, performed at the first axil_clk edge after it and taken.
   function automatic void check_timed_response(input int index, input int kind);
     longint edge_a;
+    longint edge_after;
     edge_a = write_edge(index);
     if (kind == 0) begin
       if (edge_bvalid[index] >= 0) begin
@@ -1111,9 +1112,11 @@ module imdc_tb;
       return;
     end
     if (kind == 3) begin
-      if (edge_bvalid[index] < edge_a + 2 || edge_b[index] < 0) begin
-        fail($sformatf("timed write %0d at edge %0d: bvalid rose at edge %0d and B was taken at edge %0d",
-                       index, edge_a, edge_bvalid[index], edge_b[index]));
+      edge_after = timed_start + plan_core_rise + 3;
+      if ((edge_after - timed_start) % 2 == 0) edge_after++;
+      if (edge_bvalid[index] != edge_after || edge_b[index] < 0) begin
+        fail($sformatf("timed write %0d at edge %0d: bvalid rose at edge %0d, expected %0d after the reset, B taken at %0d",
+                       index, edge_a, edge_bvalid[index], edge_after, edge_b[index]));
       end
       if (timed_bresp[index] != 2'b00) fail($sformatf("timed write %0d: bresp %0d", index, timed_bresp[index]));
       return;

@@ -1312,13 +1312,16 @@ def run_axil_reset_load():
         run.timed("axil_pin", fall, rise, 2)
         run.timed("run", rise + 8, 0)
 
-        # the load is applied before the reset or discarded by it
+        # The load is applied before the reset or discarded by it. With the
+        # pin at offset 0 the register file is in reset at the edge after
+        # the transfers, so the write is dropped and the enable falls only
+        # with the reset, too late for the load.
         run.axil_defaults()
         applied = run.branches[0]
         applied.coefs = [loaded] + [(0, 0)] * 7
         discarded = applied.copy()
         discarded.coefs = [kept] + [(0, 0)] * 7
-        run.branches = [applied, discarded]
+        run.branches = [applied, discarded] if fall > 0 else [discarded]
         run.emit("alt")
         run.poll_state(STATE_IDLE, 2000)
         run.read(STATUS, STATE_IDLE, 0x317)
@@ -1329,14 +1332,18 @@ def run_axil_reset_load():
         # only an applied load sends an update on the next enable
         run.write(CTRL, 1)
         run.poll_state(STATE_CAPTURE, 4000)
-        run.emit("coefheld", 0, model.coef_word(*loaded), model.coef_word(*kept))
-        number = run.send()
-        run.emit("updatesalt", number, number - 1)
+        if fall > 0:
+            run.emit("coefheld", 0, model.coef_word(*loaded), model.coef_word(*kept))
+            number = run.send()
+            run.emit("updatesalt", number, number - 1)
+        else:
+            run.emit("coefheld", 0, model.coef_word(*kept), model.coef_word(*kept))
+            run.emit("updates", run.update_number)
         run.check_coef_registers()
         run.stop()
         run.poll_state(STATE_IDLE, 2000)
         run.release()
-        run.branches = [applied]
+        run.branches = [run.branches[0]]
     run.core_reset(12)
     run.check_coef_registers()
     run.finish()
