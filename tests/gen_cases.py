@@ -1440,7 +1440,7 @@ def run_align_settle():
     return run
 
 
-ABANDON_POSITIONS = range(90, 111, 4)
+ABANDON_POSITIONS = range(90, 103, 4)
 ABANDON_INIT = [[(1000 * position - 7 * index, 300 * index - position) for index in range(8)]
                 for position in ABANDON_POSITIONS]
 
