@@ -73,12 +73,12 @@
       "+test=handshake +seed=3",
       "+test=limits",
       "+test=closed_loop",
-      "+test=core_reset",
-      "+test=axil_reset",
+      "+test=core_reset,axil_reset",
       "+test=config",
       "+test=flags_strobe",
       "+test=flags_timing",
-      "+test=flags_reset"
+      "+test=flags_reset",
+      "+test=reset_write,axil_reset_load,align_settle,align_reset,two_ranges"
     ]
   },
   "spec": "doc/imdc.rst",

@@ -269,10 +269,15 @@ class Run:
         self.update_number = 0
         self.average_number = 0
         self.holds = 0
+        self.flow = False
 
     # script lines
     def emit(self, word, *arguments):
         fields = [word] + ["%x" % (value & ((1 << 64) - 1)) for value in arguments]
+        self.script.append(" ".join(fields))
+
+    def timed(self, part, *arguments):
+        fields = ["timed", part] + ["%x" % (value & ((1 << 64) - 1)) for value in arguments]
         self.script.append(" ".join(fields))
 
     # blocks
@@ -465,7 +470,8 @@ class Run:
         return self.update_number
 
     def settle_wait(self, number):
-        self.stream.append(("sync", number, self.committed.settle))
+        if not self.flow:
+            self.stream.append(("sync", number, self.committed.settle))
         self.cycles += self.committed.settle + SETTLE_MARGIN + 300
 
     def apply_load(self):
@@ -501,12 +507,14 @@ class Run:
         return model.predistorter(basis_blocks, error_block, branch.port_coefs)
 
     def pair_entry(self, pair, tag):
+        self.cycles += 6000
+        if self.flow:
+            return None
         kind = pair[0]
         if kind == "block":
             self.stream.append(("block", self.block_id(pair[1]), self.block_id(pair[2]), tag))
         else:
             self.stream.append(("closed", self.block_id(pair[1]), pair[2], tag))
-        self.cycles += 6000
         return len(self.stream) - 1
 
     def cross(self, branch, pair, delay):
@@ -1212,6 +1220,305 @@ def run_config():
 
 
 # ----------------------------------------------------------------------------
+# Writes accepted as a core reset starts
+# ----------------------------------------------------------------------------
+
+def held_load(run, tick, init):
+    """Load written with AW and W at tick 1 or 2 of a timed run whose rst_n
+    falls at its start, so the core is in reset from the edge of tick 1."""
+    run.write_init(init)
+    run.timed("plan")
+    run.timed("write", 0, tick, tick, CMD, CMD_LOAD, 0xF)
+    run.timed("core", 0, 12)
+    run.timed("run", 24, 0)
+    run.timed("check_response", 0, 3)
+    run.core_reset_state()
+    run.load_pending = True
+    run.poll(STATUS, 0, 1 << 8, 2000)
+    run.apply_load()
+    run.check_coef_registers()
+    run.read(STATUS, STATE_IDLE, 0x317)
+    run.check_counters()
+
+
+def run_reset_write():
+    run = Run("reset_write", 1111)
+    rng = run.rng
+    bands = [(20, 200), (300, 480)]
+    gains = random_gains(rng, 2)
+    ranges = ranges_of([(300, 200)] + bands)
+
+    # load at the first edge of the reset, then an average that raises pr_zero[0]
+    run.configure(count=1, delay=0, term_en=0x07, ranges=ranges, settle=256)
+    held_load(run, 1, [(12345, -2345)] * 8)
+    run.checks_after(run.start(), terms=False)
+    pairs = [open_pair(rng, bands, gains, 0) for _ in range(2)]
+    run.checks_after(run.average(pairs))
+    assert run.branches[0].flags & 1
+    run.hold()
+    run.poll_state(STATE_CAPTURE, 4000)
+    run.stop()
+    run.poll_state(STATE_IDLE, 2000)
+
+    # FLAGS write at the first edge: the reset clears every flag
+    run.timed("plan")
+    run.timed("write", 0, 1, 1, FLAGS, 0x00000001, 0xF)
+    run.timed("core", 0, 12)
+    run.timed("run", 24, 0)
+    run.timed("check_response", 0, 3)
+    run.core_reset_state()
+    run.read(FLAGS, 0)
+    run.check_counters()
+
+    # load at the second edge of the reset
+    held_load(run, 2, [(-23456, 3456 + 8 * index) for index in range(8)])
+    run.release()
+    run.checks_after(run.start(), terms=False)
+    pairs = [open_pair(rng, bands, gains, 0) for _ in range(2)]
+    run.checks_after(run.average(pairs))
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite reset with a load pending
+# ----------------------------------------------------------------------------
+
+def run_axil_reset_load():
+    run = Run("axil_reset_load", 1414)
+    kept = (1234, 0)
+    loaded = (999, 0)
+
+    # AW and W of the CTRL write at tick 1, the edge at clk offset 3, and
+    # axil_rst_n falling on the falling clk edge at the given offset
+    for fall in range(0, 8):
+        run.core_reset(12)
+        run.write(init_address(0, 0), kept[0])
+        run.write(CMD, CMD_LOAD)
+        run.poll(STATUS, 0, 1 << 8, 2000)
+        run.apply_load()
+        number = run.start()
+        run.hold()
+        run.check_update(number)
+        run.poll_state(STATE_CAPTURE, 4000)
+
+        run.write(init_address(0, 0), loaded[0])
+        run.write(CMD, CMD_LOAD)
+        run.read(STATUS, 1 << 8 | STATE_CAPTURE, 0x317)
+        rise = (fall + 21) // 2
+        run.timed("plan")
+        run.timed("write", 0, 1, 1, CTRL, 0, 0xF)
+        run.timed("bready", 0)
+        run.timed("axil_pin", fall, rise, 2)
+        run.timed("run", rise + 8, 0)
+
+        # The load is applied before the reset or discarded by it. With the
+        # pin at offset 0 the register file is in reset at the edge after
+        # the transfers, so the write is dropped and the enable falls only
+        # with the reset, too late for the load.
+        run.axil_defaults()
+        applied = run.branches[0]
+        applied.coefs = [loaded] + [(0, 0)] * 7
+        discarded = applied.copy()
+        discarded.coefs = [kept] + [(0, 0)] * 7
+        run.branches = [applied, discarded] if fall > 0 else [discarded]
+        run.emit("alt")
+        run.poll_state(STATE_IDLE, 2000)
+        run.read(STATUS, STATE_IDLE, 0x317)
+        run.check_coef_registers()
+        run.check_counters()
+        run.check_registers()
+
+        # only an applied load sends an update on the next enable
+        run.write(CTRL, 1)
+        run.poll_state(STATE_CAPTURE, 4000)
+        if fall > 0:
+            run.emit("coefheld", 0, model.coef_word(*loaded), model.coef_word(*kept))
+            number = run.send()
+            run.emit("updatesalt", number, number - 1)
+        else:
+            run.emit("coefheld", 0, model.coef_word(*kept), model.coef_word(*kept))
+            run.emit("updates", run.update_number)
+        run.check_coef_registers()
+        run.stop()
+        run.poll_state(STATE_IDLE, 2000)
+        run.release()
+        run.branches = [run.branches[0]]
+    run.core_reset(12)
+    run.check_coef_registers()
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Stream alignment
+# ----------------------------------------------------------------------------
+
+def quarter_turn(block, turns):
+    for _ in range(turns):
+        block = [(-imag, real) for real, imag in block]
+    return block
+
+
+def flow_setup(run, settle):
+    """Both streams repeat four blocks, each a quarter turn on from the last.
+    A pair of corresponding blocks gives the same spectra whichever block it
+    is, while a pair one or two blocks apart turns the cross-spectrum."""
+    rng = run.rng
+    bands = [(20, 200), (300, 480)]
+    tones = random_tones(rng, bands, 3, 3000)
+    ref_block = tone_block(tones, 40.0, rng)
+    obs_block = tone_block(gained_tones(tones, bands, [complex(0.3, 0.2), complex(-0.25, 0.1)]), 40.0, rng)
+    refs = [quarter_turn(ref_block, turns) for turns in range(4)]
+    observations = [quarter_turn(obs_block, turns) for turns in range(4)]
+    ref_ids = [run.block_id(block) for block in refs]
+    obs_ids = [run.block_id(block) for block in observations]
+    assert ref_ids == list(range(ref_ids[0], ref_ids[0] + 4)) and obs_ids == list(range(obs_ids[0], obs_ids[0] + 4))
+    run.stream.append(("flow", ref_ids[0], obs_ids[0], 4))
+    run.flow = True
+
+    run.configure(count=1, delay=0, term_en=0x01, ranges=ranges_of([(0, 511)]), settle=settle)
+    aligned = run.cross(run.branches[0], ("block", ref_block, obs_block), 0)
+
+    def term_zero(spectra):
+        fields, _ = model.average([spectra, spectra], 1)
+        return model.term_accumulate(fields, 0x01, [0] * 8, [511] + [0] * 7, [511] * 8, [0] * 8)[0]
+    expected = term_zero(aligned)
+    for ref_turns in range(4):
+        for obs_turns in range(4):
+            spectra = model.process_pair(refs[ref_turns], observations[obs_turns], 0)
+            if ref_turns == obs_turns:
+                assert spectra == aligned, "aligned pairs differ"
+            else:
+                assert term_zero(spectra)[:2] != expected[:2], "a pair of blocks apart gives the aligned sums"
+    return ("block", ref_block, obs_block)
+
+
+def run_align_settle():
+    run = Run("align_settle", 1212)
+    pair = flow_setup(run, 257)
+
+    # observation three beats behind during the first settle wait
+    number = run.start()
+    run.emit("wait_update", number)
+    run.emit("stall", 1, 0, 40, 3)
+    run.checks_after(number, terms=False)
+    for _ in range(2):
+        run.checks_after(run.average([pair, pair]))
+
+    # reference three beats behind during a later settle wait
+    numbers = run.average([pair, pair])
+    run.emit("wait_update", numbers[0])
+    run.emit("stall", 0, 0, 40, 3)
+    run.checks_after(numbers)
+    for _ in range(2):
+        run.checks_after(run.average([pair, pair]))
+
+    # A shorter settle wait places the next capture one block after each
+    # update, so an abandoned capture can be placed within its block.
+    run.configure(settle=157)
+    run.checks_after(run.average([pair, pair]))
+    for position, init in zip(ABANDON_POSITIONS, ABANDON_INIT):
+        numbers = run.average([pair, pair])
+        run.check_update(numbers[0])
+        run.emit("stall", 1, 1, 8, 3)
+        run.emit("flow_wait", 0, 1, position)
+        run.stop()
+        run.poll_state(STATE_IDLE, 2000)
+        run.check_counters()
+        run.check_coef_registers()
+        run.check_terms()
+
+        # a load sends the coefficients and waits the settle time again
+        run.write_init(init)
+        run.write(CMD, CMD_LOAD)
+        run.poll(STATUS, 0, 1 << 8, 2000)
+        run.apply_load()
+        run.checks_after(run.start(), terms=False)
+        run.checks_after(run.average([pair, pair]))
+    run.finish()
+    return run
+
+
+ABANDON_POSITIONS = range(90, 103, 4)
+ABANDON_INIT = [[(1000 * position - 7 * index, 300 * index - position) for index in range(8)]
+                for position in ABANDON_POSITIONS]
+
+
+def run_align_reset():
+    run = Run("align_reset", 1313)
+    pair = flow_setup(run, 157)
+    run.checks_after(run.start(), terms=False)
+    run.checks_after(run.average([pair, pair]))
+
+    # core reset in the capture of the second pair of an average, with the
+    # observation three beats behind
+    for position in range(90, 111, 2):
+        run.average([pair, pair], abandon_at=1)
+        run.emit("stall", 1, 2, 8, 3)
+        run.emit("flow_wait", 0, 2, position)
+        run.core_reset(6)
+        run.emit("guard", run.update_number + 1)
+        number = run.send()
+        run.settle_wait(number)
+        run.checks_after(number, terms=False)
+        run.checks_after(run.average([pair, pair]))
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Two bin ranges per term
+# ----------------------------------------------------------------------------
+
+def run_two_ranges():
+    run = Run("two_ranges", 1515)
+    rng = run.rng
+
+    # defaults, strobes and field limits of RANGE2
+    run.check_registers()
+    run.write(RANGE2 + 12, MASK32, strobe=0x3)
+    run.read(RANGE2 + 12, 0x000001FF)
+    run.write(RANGE2 + 12, 0xFFFF0045, strobe=0xC)
+    run.read(RANGE2 + 12, 0x01FF01FF)
+    run.write(RANGE2 + 28, 0x01230045)
+    run.read(RANGE2 + 28, 0x01230045)
+    run.read(RANGE + 28, 0)
+
+    # Term 0 holds a lower and an upper sideband. Term 1 overlaps both of
+    # them and keeps only the rest. Term 2 has an empty first range, and its
+    # second range takes bins 300 to 320 from term 3's first. Term 3's second
+    # range is empty, and disabled term 4 takes nothing.
+    ranges = [(40, 80), (60, 120), (200, 150), (300, 340), (100, 110), (0, 0), (0, 0), (0, 0)]
+    ranges2 = [(430, 470), (450, 490), (150, 320), (360, 300), (0, 511), (511, 0), (511, 0), (511, 0)]
+    bands = [(40, 120), (150, 200), (300, 340), (430, 490)]
+    gains = random_gains(rng, 4)
+    run.configure(count=1, delay=0, term_en=0x0F, ranges=ranges, ranges2=ranges2, settle=256)
+    run.check_registers()
+    run.checks_after(run.start(), terms=False)
+    for _ in range(2):
+        pairs = [open_pair(rng, bands, gains, 0) for _ in range(2)]
+        run.checks_after(run.average(pairs))
+
+    # Second ranges written during an average leave the next one alone, and
+    # a commit during that one applies them to the average after it.
+    def swap(entry):
+        run.configure(ranges2=[(250, 290), (200, 150), (0, 30), (150, 299), (511, 0), (511, 0), (511, 0), (511, 0)],
+                      commit=False)
+        run.check_registers()
+
+    def commit(entry):
+        run.write(CMD, CMD_COMMIT)
+    wide_bands = bands + [(0, 30), (250, 290)]
+    wide_gains = gains + random_gains(rng, 2)
+    for hooks in ({1: swap}, {1: commit}, None):
+        pairs = [open_pair(rng, wide_bands, wide_gains, 0) for _ in range(2)]
+        run.checks_after(run.average(pairs, hooks=hooks))
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1224,7 +1531,8 @@ NAME.blocks   stream blocks, 256 beats each ($readmemh)
 NAME.basis    closed-loop basis and error blocks, 9 per set ($readmemh)
 """ % BANNER
 
-RUNS = [run_workload, run_handshake, run_limits, run_closed_loop, run_core_reset, run_axil_reset, run_config]
+RUNS = [run_workload, run_handshake, run_limits, run_closed_loop, run_core_reset, run_axil_reset, run_config,
+        run_reset_write, run_axil_reset_load, run_align_settle, run_align_reset, run_two_ranges]
 
 
 def main():
