@@ -487,11 +487,18 @@ foreach entry $sram_clock_pins {
     dict set sram_targets "$inst_name/$pin_name" [list $inst $pin_name $target none]
   }
 }
+# Every arrival of a step is read before any of its edits, because a timing
+# query after an odb connect without a new estimate stops with EST-0104.
 for {set step 0} {$step < 8 && [dict size $sram_targets] > 0} {incr step} {
+  set arrivals [dict create]
+  dict for {key entry} $sram_targets {
+    lassign $entry inst pin_name
+    dict set arrivals $key [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $pin_name"] arrival_min_rise]
+  }
   dict for {key entry} $sram_targets {
     lassign $entry inst pin_name target last
     set iterm   [$inst findITerm $pin_name]
-    set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $pin_name"] arrival_min_rise]
+    set arrival [dict get $arrivals $key]
     set lag     [expr {$arrival - $target}]
     set buffer  [[[$iterm getNet] getFirstOutput] getInst]
     set feed    [[$buffer findITerm A] getNet]
