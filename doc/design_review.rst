@@ -473,10 +473,10 @@ listed below in the same form as section 4.
 6 Faults found in the released RTL
 ==================================
 
-The plan of the first functional ECO (FLAGS write-one-to-clear) was
-reviewed with the interface specification and the RTL of release 1.1.x.
-One fault of the released RTL was shown in simulation. It is listed below
-in the same form as section 4.
+Four faults of the RTL of releases 1.1.x, with the FLAGS write of release
+1.2 applied, were shown in simulation. Release 1.2 mends them in the RTL
+and is laid out again from it. They are listed below in the same form as
+section 4. Each test fails on the RTL before its fix and passes after it.
 
 .. list-table::
    :header-rows: 1
@@ -491,15 +491,43 @@ in the same form as section 4.
      - ``awready`` and ``wready`` follow the core reset through its
        synchronizer and the register file's own register, so AW and W can
        still transfer at the first two ``axil_clk`` edges at which the core
-       is in reset. The write is then performed inside the reset. A load
-       command written there is lost: with ``rst_n`` falling 3 to 6 core
-       cycles before the transfer, COEF_I_0 read 0 after the reset instead
-       of the INIT value. The interface specification says that no write
-       is accepted while the core is in reset.
+       is in reset. The write was performed inside the reset, and a load
+       written there was lost: COEF_I_0 read 0 after the reset instead of
+       the INIT value.
      - Medium
-     - Open. Holding an accepted write in the slave until the core is out
-       of reset removes it (a copy of the RTL with that change passed all
-       twelve testbench runs of the ECO). The released layout is frozen,
-       so the fix can only come as an ECO.
-     - Directed simulation of the released RTL at core-reset offsets of
-       -5 to +8 cycles around the write; not yet a testbench run
+     - The slave holds an accepted write while the core is in reset and
+       performs it at the first ``axil_clk`` edge after the reset
+       (interface specification, section 4.1).
+     - ``reset_write``
+   * - E2
+     - The settle wait dropped SETTLE cycles' worth of beats from each
+       stream, and each stream then took its own next marker. A 3-cycle
+       ``tvalid`` gap on one stream in the settle wait, or a core reset
+       during a capture with such a gap, left every later pair one block
+       apart, with no flag or status.
+     - High
+     - The settle wait keeps the streams within two beats of each other,
+       and the capture keeps a marker only if the other stream's marker
+       comes within its next 32 beats (interface specification, sections
+       2.2 and 2.3).
+     - ``align_settle``, ``align_reset``
+   * - E3
+     - A pending load applied at the register file's first reset edge left
+       the toggle and its copy swapped, and the engine applied the load a
+       second time from the cleared INIT registers one core cycle later
+       (COEF_I_0 read 0). Both resets overlapping, with the AXI4-Lite reset
+       falling 9 or 10 core cycles after the core reset, issued a load of
+       the cleared INIT values and a clear in the same way.
+     - Medium
+     - The core takes no load, clear or FLAGS write while the register
+       file is in reset and for one core cycle after (block specification,
+       section 5.2).
+     - ``axil_reset_load``
+   * - E4
+     - Each term had one bin range, so a term with two sidebands could not
+       be summed into one coefficient.
+     - High
+     - Second range RANGE2_t for every term, in the shadow and committed
+       sets, the snapshot and the term decode. The range hits are
+       registered a stage earlier, so the accumulate loop keeps its depth.
+     - ``two_ranges``

@@ -204,8 +204,8 @@ are low.
 
 The front end must send both streams with the same block structure, a
 marker every 256 beats, and the markers on corresponding beats, that is on
-beats whose samples belong to the same instant apart from the fractional
-delay that the rotator removes.
+beats whose samples belong to the same instant apart from a fractional
+delay, which DELAY compensates (section 4.2).
 
 When a capture starts, the next beats of the two streams must lie fewer
 than 32 beats apart in that block structure. In normal operation the engine
@@ -644,7 +644,8 @@ given below.
        its settle wait completes before the engine stops.
    * - Enable cleared during a capture
      - The capture is abandoned at once and PAIR_COUNT is unchanged. The
-       next capture pairs the markers of one block (section 2.3).
+       next enable starts a new average, whose capture pairs the markers of
+       one block (section 2.3).
    * - Marker on beats 1 to 255 of a block, or during the settle wait
      - Ignored, or dropped with the beat.
    * - Marker on one stream while the other stream's marker is not among
@@ -668,11 +669,20 @@ The releases differ at the ports and registers only as listed below.
      - Difference
    * - 1.0, 1.1.x
      - FLAGS is read-only. A write to FLAGS is ignored and completes with
-       OKAY, so flags are cleared only by clear or by a core reset. During
-       the settle wait both ``tready`` are high throughout, and each stream
-       starts its capture at its own next marker without pairing.
+       OKAY, so flags are cleared only by clear or by a core reset. Each
+       term has one bin range, and 0x0D0 to 0x0EC are unmapped. During the
+       settle wait both ``tready`` are high throughout, and each stream
+       starts its capture at its own next marker without pairing. A write
+       whose AW and W transfer at the first two ``axil_clk`` edges of a
+       core reset is performed inside the reset, so a load written there
+       is lost. An AXI4-Lite reset that starts as the engine applies a
+       pending load can apply it a second time from the cleared INIT
+       registers.
    * - 1.2
-     - A write to FLAGS clears the selected flags (section 4.5). The settle
-       wait keeps the streams in step and the capture pairs the markers of
-       one block (section 2.2). Ports, addresses and every other field are
-       those of 1.1.x.
+     - A write to FLAGS clears the selected flags (section 4.5). Each term
+       has a second bin range, RANGE2_t (section 4.2). The settle wait
+       keeps the streams in step and the capture pairs the markers of one
+       block (section 2.2). A write accepted at the start of a core reset
+       is held and performed after it (section 4.1), and the core takes no
+       command while the register file is in reset (section 5). Ports and
+       every other address and field are those of 1.1.x.
