@@ -72,7 +72,8 @@ Register file      AXI4-Lite slave in the ``axil_clk`` domain with shadow
 The engine runs one average at a time. At the start of an average it takes
 a snapshot of the committed configuration (count, delay, term enables and
 bin ranges), so a change written during an average applies from the next
-one. Each block pair of the average is captured, transformed and passed
+one. The snapshot is taken as the settle wait ends (or at the enable when
+the average starts from IDLE), before the capture waits for the markers. Each block pair of the average is captured, transformed and passed
 through the spectral units, which add it into the averaging banks. After
 the last pair the engine runs the final pass and the Newton step, sends the
 eight coefficients, and waits the settle time before it starts the next

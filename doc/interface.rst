@@ -401,7 +401,9 @@ COUNT, DELAY, TERM_EN, SETTLE, RANGE_0 to RANGE_7 and RANGE2_0 to RANGE2_7
 are shadow registers. A commit copies all of them into the committed set in
 one ``axil_clk`` cycle. The engine takes a snapshot of the committed count,
 delay, term enables and both ranges of every term at the start of each
-average, and reads the committed SETTLE when a settle wait starts. CTRL and
+average. The snapshot is taken as the settle wait ends (or at the enable
+when the average starts from IDLE), before the capture waits for the
+markers. The committed SETTLE is read when a settle wait starts. CTRL and
 the INIT registers act directly.
 
 Load and clear are commands to the core. A load copies the eight INIT pairs
