@@ -641,19 +641,20 @@ averaging channel. The channels are checked against the congestion map.
 --------
 
 The pin sides follow the neighbours of the block. West and east pins are on
-M4 and north and south pins on M5, which keeps M7 free. The sides and
-counts are listed below.
+M4 and north and south pins on M5, which keeps M7 free. The sides, counts,
+spans and pitches of the abstract are listed below. The span is the range
+of pin centres along the edge.
 
-=====  ==================================================  ====  ==========
-Edge   Ports                                               Pins  Mean pitch
-=====  ==================================================  ====  ==========
-West   ``ref_t*`` in the north half, ``obs_t*`` in the      134   0.8 um
-       south half
-East   ``coef_*``                                            42   2.7 um
-North  ``s_axil_*``, with ``clk``, ``axil_clk``,            110   1.6 um
+=====  ==============================================  ====  ================  ==========
+Edge   Ports                                           Pins  Span (um)         Pitch (um)
+=====  ==============================================  ====  ================  ==========
+West   ``ref_t*`` in the north half, ``obs_t*`` in     134   y 3.6 to 113.1    0.82
+       the south half
+East   ``coef_*``                                      42    y 30.9 to 85.7    1.34
+North  ``s_axil_*``, with ``clk``, ``axil_clk``,       110   x 48.3 to 139.0   0.83
        ``rst_n`` and ``axil_rst_n`` in the centre
-South  ``scan_en``, ``scan_in``, ``scan_out``                17   10 um
-=====  ==================================================  ====  ==========
+South  ``scan_en``, ``scan_in``, ``scan_out``          17    x 79.9 to 107.5   1.72
+=====  ==============================================  ====  ================  ==========
 
 7.5 Routing layers
 ------------------
