@@ -468,8 +468,91 @@ def run_flags_reset():
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+# Clear pending across resets
+# ----------------------------------------------------------------------------
 
-RUNS = [run_flags_strobe, run_flags_timing, run_flags_reset]
+def clear_write(run, aw, w, core=None, axil=None, kind=1):
+    """CMD clear with AW and W at the given ticks, around the planned resets."""
+    run.timed("plan")
+    run.timed("write", 0, aw, w, CMD, CMD_CLEAR, 0xF)
+    run.timed("bready", 0)
+    if core:
+        run.timed("core", *core)
+    if axil:
+        run.timed("axil", *axil)
+    run.timed("run", 32, 1)
+    run.timed("check_response", 0, kind)
+
+
+def restart(run, update):
+    """Configure again after an AXI4-Lite reset and raise the flags."""
+    run.configure(count=1, delay=0, term_en=0xFF, ranges=FLAG_RANGES, settle=256)
+    number = run.start()
+    if update:
+        run.checks_after(number, terms=False)
+    else:
+        assert number is None
+    run.raise_flags()
+    run.idle()
+
+
+def run_clear_reset():
+    run = start_run("clear_reset", 1717)
+    run.raise_flags()
+    run.idle()
+
+    # AXI4-Lite reset alone, pin at tick 2. A clear performed before the
+    # register file's first reset edge acts, and one in reset at A+1 is dropped.
+    clear_write(run, 1, 1, axil=(2, 8, 2))
+    for branch in run.branches:
+        branch.flags = 0
+    run.axil_defaults()
+    run.read(FLAGS, 0)
+    run.read(STATUS, STATE_IDLE, 0x317)
+    restart(run, False)
+    clear_write(run, 0, 3, axil=(2, 8, 2), kind=0)
+    run.axil_defaults()
+    run.read(FLAGS, FLAGS_RAISED)
+    run.read(STATUS, STATE_IDLE, 0x317)
+    restart(run, False)
+
+    # Core reset alone from edge A+1.5. The reset clears every flag, and no
+    # clear is left over for the flags raised after it.
+    clear_write(run, 0, 0, core=(1, 13))
+    run.core_reset_state()
+    run.read(FLAGS, 0)
+    run.read(STATUS, STATE_IDLE, 0x317)
+    run.counters()
+    run.checks_after(run.start(), terms=False)
+    run.raise_flags()
+    run.read(FLAGS, FLAGS_RAISED)
+    run.clear()
+    run.raise_flags()
+    run.idle()
+
+    # Both resets with the clear pending, the register file leaving its reset
+    # before the core, after it, or with it
+    for core, axil in (((1, 24), (2, 6, 2)), ((1, 9), (2, 10, 2)), ((1, 17), (2, 8, 2)), ((1, 18), (2, 8, 2))):
+        clear_write(run, 0, 0, core=core, axil=axil, kind=2)
+        run.core_reset_state()
+        run.axil_defaults()
+        run.read(FLAGS, 0)
+        run.read(STATUS, STATE_IDLE, 0x317)
+        run.counters()
+        run.check_registers()
+        restart(run, True)
+        run.read(FLAGS, FLAGS_RAISED)
+        run.clear()
+        assert run.start() is None
+        run.raise_flags()
+        run.idle()
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
+
+RUNS = [run_flags_strobe, run_flags_timing, run_flags_reset, run_clear_reset]
 
 
 def main():
