@@ -544,6 +544,21 @@ module imdc_tb;
     source_fire[stream] = source_valid[stream] && ready;
   endfunction
 
+  // The front end brings its streams together while the engine is idle.
+  // The beat already presented stays valid, so the lagging stream skips to
+  // one beat behind the other and its presented beat fills that slot.
+  function automatic void rejoin_streams();
+    int lagging;
+    if (ref_tready || obs_tready) begin
+      fail("streams rejoined while a stream is accepted");
+      return;
+    end
+    lagging = (source_count[0] < source_count[1]) ? 0 : 1;
+    if (source_count[lagging] + 1 < source_count[1 - lagging]) begin
+      source_count[lagging] = source_count[1 - lagging] - 1;
+    end
+  endfunction
+
   // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
@@ -1698,6 +1713,8 @@ module imdc_tb;
         while (longint'(source_count[first[0]]) < flow_anchor + BLOCK_BEATS * second + third) @(negedge clk);
       end else if (word == "guard") begin
         guard_update = int'(first);
+      end else if (word == "rejoin") begin
+        rejoin_streams();
 
       // resets
       end else if (word == "core_reset") begin

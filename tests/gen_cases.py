@@ -1467,6 +1467,55 @@ def run_align_reset():
     return run
 
 
+def run_align_apart():
+    run = Run("align_apart", 1616)
+    pair = flow_setup(run, 157)
+    run.checks_after(run.start(), terms=False)
+    run.checks_after(run.average([pair, pair]))
+
+    # The observation falls behind by the given number of beats in a
+    # capture that is then abandoned, so the next capture starts with the
+    # streams that far apart.
+    for distance, init in zip(APART_DISTANCES, APART_INIT):
+        numbers = run.average([pair, pair])
+        run.check_update(numbers[0])
+        run.emit("stall", 1, 1, 8, distance)
+        run.emit("flow_wait", 0, 1, 200)
+        run.stop()
+        run.poll_state(STATE_IDLE, 2000)
+        run.check_counters()
+
+        # A long gap on the observation just ahead of the reference marker
+        # lets the reference fill its block before the observation drops its
+        # beats. No pair forms, and the engine waits in capture.
+        run.emit("stall", 1, 1, 252 - distance, 400)
+        assert run.start() is None
+        run.emit("wait_cycles", 3000)
+        run.read(STATUS, STATE_CAPTURE, 7)
+        run.check_counters()
+        run.stop()
+        run.poll_state(STATE_IDLE, 2000)
+        run.check_counters()
+        run.check_coef_registers()
+        run.check_terms()
+
+        # the front end brings its streams together, then a load restarts
+        run.emit("rejoin")
+        run.write_init(init)
+        run.write(CMD, CMD_LOAD)
+        run.poll(STATUS, 0, 1 << 8, 2000)
+        run.apply_load()
+        run.checks_after(run.start(), terms=False)
+        run.checks_after(run.average([pair, pair]))
+    run.finish()
+    return run
+
+
+APART_DISTANCES = (100, 40)
+APART_INIT = [[(500 * distance + 11 * index, -200 * index - distance) for index in range(8)]
+              for distance in APART_DISTANCES]
+
+
 # ----------------------------------------------------------------------------
 # Two bin ranges per term
 # ----------------------------------------------------------------------------
@@ -1532,7 +1581,8 @@ NAME.basis    closed-loop basis and error blocks, 9 per set ($readmemh)
 """ % BANNER
 
 RUNS = [run_workload, run_handshake, run_limits, run_closed_loop, run_core_reset, run_axil_reset, run_config,
-        run_reset_write, run_axil_reset_load, run_align_settle, run_align_reset, run_two_ranges]
+        run_reset_write, run_axil_reset_load, run_align_settle, run_align_reset, run_two_ranges,
+        run_align_apart]
 
 
 def main():
