@@ -531,23 +531,31 @@ def run_clear_reset():
     run.idle()
 
     # Both resets with the clear pending, the register file leaving its reset
-    # before the core, after it, or with it
+    # before the core, after it, or with it. Each case runs after an odd and
+    # an even number of clears, so the clear toggle meets the resets at 0 and 1.
     for core, axil in (((1, 24), (2, 6, 2)), ((1, 9), (2, 10, 2)), ((1, 17), (2, 8, 2)), ((1, 18), (2, 8, 2))):
-        clear_write(run, 0, 0, core=core, axil=axil, kind=2)
-        run.core_reset_state()
-        run.axil_defaults()
-        run.read(FLAGS, 0)
-        run.read(STATUS, STATE_IDLE, 0x317)
-        run.counters()
-        run.check_registers()
-        restart(run, True)
-        run.read(FLAGS, FLAGS_RAISED)
-        run.clear()
-        assert run.start() is None
-        run.raise_flags()
-        run.idle()
+        for clears in (1, 2):
+            clear_across(run, core, axil, clears)
     run.finish()
     return run
+
+
+def clear_across(run, core, axil, clears):
+    """Clear pending as both resets start, then a fresh set of flags and clears."""
+    clear_write(run, 0, 0, core=core, axil=axil, kind=2)
+    run.core_reset_state()
+    run.axil_defaults()
+    run.read(FLAGS, 0)
+    run.read(STATUS, STATE_IDLE, 0x317)
+    run.counters()
+    run.check_registers()
+    restart(run, True)
+    run.read(FLAGS, FLAGS_RAISED)
+    for _ in range(clears):
+        run.clear()
+    assert run.start() is None
+    run.raise_flags()
+    run.idle()
 
 
 # ----------------------------------------------------------------------------
