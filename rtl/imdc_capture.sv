@@ -101,7 +101,10 @@ module imdc_capture (
   // A stream that takes its marker while the other still hunts keeps its
   // block only if the other's marker is among that stream's next 32 beats.
   // Otherwise the partner was dropped before the capture started, so the
-  // leading stream returns to the hunt and waits for the next block.
+  // leading stream returns to the hunt and waits for the next block. The
+  // leading stream takes no more than about 32 beats meanwhile, because a
+  // block taken whole during a gap on the other stream would carry it to
+  // the next marker and pair it a block ahead.
   assign first_marker = (marker[0] & hunting[1] & ~marker[1]) | (marker[1] & hunting[0] & ~marker[0]);
   assign window_step  = (leading[0] & hunt_beat[1]) | (leading[1] & hunt_beat[0]);
   assign expired      = &window_q;
@@ -163,6 +166,7 @@ module imdc_capture (
     logic           write;
     logic [7:0]     beat_number;
     logic [7:0]     count_next;
+    logic           lead_held;
     capture_state_t next_state;
     logic           capture_ready;
 
@@ -231,9 +235,7 @@ module imdc_capture (
             end
           end
           default: begin
-            if (leading[s] && expired && hunt_beat[OTHER]) begin
-              next_state = HUNT;
-            end else if (finish) begin
+            if (finish) begin
               next_state = OFF;
             end
           end
@@ -245,7 +247,8 @@ module imdc_capture (
     // is seen only in the cycle after it. Hold tready low when that unseen
     // beat could be beat 255, so a 257th beat is never taken.
     assign count_next    = write ? beat_number + 8'd1 : count_q;
-    assign capture_ready = (next_state == HUNT) || (next_state == FILL && !(count_next == 8'd255 && capture_ready_q));
+    assign lead_held     = leading[s] && count_next >= 8'd32;
+    assign capture_ready = (next_state == HUNT) || (next_state == FILL && !(count_next == 8'd255 && capture_ready_q) && !lead_held);
 
     always_ff @(posedge clk) begin
       if (reset) begin
