@@ -186,7 +186,7 @@ takes its marker while the other stream is still dropping beats, the first
 stream keeps its block only if the other stream's marker is among the next
 32 beats that the other stream accepts. Otherwise the first stream drops
 the beats it has taken and hunts for its next marker with ``tready`` high.
-While the other stream still hunts, the first stream takes no more than 34
+While the other stream still hunts, the first stream takes no more than 33
 beats of its block and then holds ``tready`` low, so that it cannot reach
 its next marker during a ``tvalid`` gap on the other stream.
 The window is counted in beats, so a ``tvalid`` gap of any length on either

@@ -102,7 +102,7 @@ module imdc_capture (
   // block only if the other's marker is among that stream's next 32 beats.
   // Otherwise the partner was dropped before the capture started, so the
   // leading stream returns to the hunt and waits for the next block. The
-  // leading stream takes no more than about 32 beats meanwhile, because a
+  // leading stream takes no more than 33 beats meanwhile, because a
   // block taken whole during a gap on the other stream would carry it to
   // the next marker and pair it a block ahead.
   assign first_marker = (marker[0] & hunting[1] & ~marker[1]) | (marker[1] & hunting[0] & ~marker[0]);
