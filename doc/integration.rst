@@ -391,10 +391,14 @@ The minimum external delay is 0 ps on every port.
 
 The front end must send both capture streams with the same block structure
 and with the block markers (``ref_tuser``, ``obs_tuser``) on corresponding
-beats. The settle time that software writes to SETTLE must cover the
-predistorter's latency and the largest number of beats that the front end
-holds per stream while ``tready`` is low. The rules are given in section 2.3
-of the interface specification. The predistorter adds c times the basis
+beats. When a capture starts, the next beats of the two streams must lie
+fewer than 32 beats apart in that block structure, which the engine keeps
+by itself unless the front end lets its streams drift. The settle time that
+software writes to SETTLE must cover the predistorter's latency, the
+largest number of beats that the front end holds per stream while
+``tready`` is low, and the ``tvalid`` gaps expected during the wait,
+because the wait keeps the two streams in step. The rules are given in
+section 2.3 of the interface specification. The predistorter adds c times the basis
 term to its output and applies the eight coefficients of an update together
 when it accepts the beat with ``coef_last``, as section 3 of the interface
 specification states.
@@ -409,8 +413,10 @@ specification. The two resets can be released in either order, and either
 can be asserted alone in operation. The AXI4-Lite master must be reset with
 ``axil_rst_n``.
 
-A command still pending when either reset starts is discarded, and writes
-wait while the core is in reset. After a reset, software writes the
+A command still pending when either reset starts is discarded. Writes wait
+while the core is in reset, and a write accepted at its first two
+``axil_clk`` edges is held and performed after it (interface
+specification, section 4.1). After a reset, software writes the
 configuration, commits it, writes the initial coefficients, issues a load
 and then sets the enable. The engine then sends the coefficients and waits
 the settle time before its first capture.
