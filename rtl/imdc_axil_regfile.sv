@@ -186,14 +186,15 @@ module imdc_axil_regfile #(
   assign flags_write   = write_strobe & (write_address == ADDRESS_FLAGS);
   assign flags_mask    = 17'(merge_bytes(32'd0, write_data, write_bytes));
 
-  // An axil reset alone takes the core copies, so no command is issued. With
-  // both domains in reset the toggles clear and the core copies follow them.
-  // A command repeated while pending is absorbed rather than cancelled.
+  // An axil reset alone takes the core copies, so no command is issued. At
+  // an edge with both domains in reset the toggles and the core copies both
+  // clear, which needs the live core reset rather than core_in_reset. A
+  // command repeated while pending is absorbed rather than cancelled.
   always_ff @(posedge clk) begin
     if (reset) begin
-      load_toggle  <= load_copy & ~core_in_reset;
-      clear_toggle <= clear_copy & ~core_in_reset;
-      flags_toggle <= flags_copy & ~core_in_reset;
+      load_toggle  <= load_copy & ~core_reset;
+      clear_toggle <= clear_copy & ~core_reset;
+      flags_toggle <= flags_copy & ~core_reset;
     end else begin
       if (load_command && !load_pending) begin
         load_toggle <= ~load_toggle;

@@ -60,6 +60,8 @@ module imdc_capture (
   logic [STREAMS-1:0] hunt_beat;
   logic [STREAMS-1:0] taken;
   logic [STREAMS-1:0] settle_ok;
+  logic [STREAMS-1:0] hunt_next;
+  logic               lockstep;
   logic               begin_capture;
   logic               drop;
   logic               finish;
@@ -125,18 +127,22 @@ module imdc_capture (
   end
 
   // ==========================================================================
-  // Settle wait lockstep
+  // Lockstep in the settle wait and the hunt
   // ==========================================================================
 
   // lead_q counts the reference's dropped beats less the observation's. A
   // stream may take a beat two edges ahead only if its lead stays within two
   // even when it also takes the beat already allowed and the other takes none.
+  // The hunt is held in step as well, because a tvalid gap on one stream
+  // would otherwise move the two streams apart before either marker.
+  assign lockstep = discard | (&hunting);
+
   assign lead_now     = lead_q + $signed({2'b00, taken[0]}) - $signed({2'b00, taken[1]});
   assign settle_ok[0] = ref_tready ? (lead_now <= 3'sd0) : (lead_now <= 3'sd1);
   assign settle_ok[1] = obs_tready ? (lead_now >= 3'sd0) : (lead_now >= -3'sd1);
 
   always_ff @(posedge clk) begin
-    if (reset || !discard) begin
+    if (reset || !lockstep) begin
       lead_q <= '0;
     end else begin
       lead_q <= lead_now;
@@ -248,7 +254,8 @@ module imdc_capture (
     // beat could be beat 255, so a 257th beat is never taken.
     assign count_next    = write ? beat_number + 8'd1 : count_q;
     assign lead_held     = leading[s] && count_next >= 8'd32;
-    assign capture_ready = (next_state == HUNT) || (next_state == FILL && !(count_next == 8'd255 && capture_ready_q) && !lead_held);
+    assign hunt_next[s]  = (next_state == HUNT);
+    assign capture_ready = (next_state == HUNT && (!hunt_next[OTHER] || settle_ok[s])) || (next_state == FILL && !(count_next == 8'd255 && capture_ready_q) && !lead_held);
 
     always_ff @(posedge clk) begin
       if (reset) begin

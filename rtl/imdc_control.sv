@@ -221,8 +221,8 @@ module imdc_control (
       send_pending <= 1'b1;
       send_update  <= 1'b0;
       pair_index   <= 7'd0;
-      load_copy    <= load_toggle;
-      clear_copy   <= clear_toggle;
+      load_copy    <= load_toggle & ~register_reset;
+      clear_copy   <= clear_toggle & ~register_reset;
       discard      <= 1'b0;
       pair_start   <= 1'b0;
       abandon      <= 1'b0;
