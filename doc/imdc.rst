@@ -20,8 +20,11 @@ macros as placed. The parameter ``BUTTERFLIES`` (1 or 2, default 1) sets the
 number of butterfly units, and the other units are at full size for either
 value. The ports, the stream format and the registers are specified in the
 interface specification. This specification describes release 1.2, whose
-function differs from releases 1.0 and 1.1.x only in the write to FLAGS
-(section 5.2). The measured figures of sections 9 and 10 are those of the
+function differs from releases 1.0 and 1.1.x in the write to FLAGS and the
+command crossing at the resets (section 5.2), the second bin range of each
+term (section 4.5) and the pairing of the two streams' blocks (section
+2.1). The interface specification, section 7, lists the differences at the
+ports and registers. The measured figures of sections 9 and 10 are those of the
 release runs named there.
 
 1.1 Data path
@@ -519,7 +522,11 @@ performs no write while ``core_reset`` is high, and a write that the slave
 has accepted waits there. The core registers the register file's
 synchronized reset as ``register_in_reset`` and takes no command while it is
 high, which is from the register file's first reset edge to the first core
-edge after its last. The commit command acts inside the register file,
+edge after its last. At an edge at which both domains are in reset, the
+toggle is cleared (the register file's reset takes the copy gated by the
+live ``core_reset``) and so is the copy (the core's reset takes the toggle
+gated by the register file's reset), so two resets that end on one edge
+leave no command behind. The commit command acts inside the register file,
 copying the shadow registers into the committed set in one ``axil_clk``
 cycle.
 

@@ -172,26 +172,30 @@ out as listed below.
 -----------
 
 A block is 256 beats (512 samples), and its first beat carries the marker
-(``tuser`` = 1). While the engine captures, ``tready`` is high on each
-stream until that stream's block is complete. Each stream runs on a
-separate handshake. Beats with ``tuser`` = 0 are accepted and dropped until a beat
-with ``tuser`` = 1 arrives, which is beat 0 of the block, and beats 1 to 255
-follow. The marker of beats 1 to 255 is ignored. After beat 255 the
-stream's ``tready`` stays low until the next capture, so a stream that
-finishes first waits for the other. PAIR_COUNT increments when both
-streams are complete.
+(``tuser`` = 1). Each stream runs on a separate handshake. While the engine
+captures, ``tready`` is high on each stream until that stream's block is
+complete, apart from the holds given below. Beats with ``tuser`` = 0 are
+accepted and dropped until a beat with ``tuser`` = 1 arrives, which is beat
+0 of the block, and beats 1 to 255 follow. The marker of beats 1 to 255 is
+ignored. After beat 254, ``tready`` is low in every second cycle until beat
+255 is accepted, because a beat taken at the coming edge is seen a cycle
+late. After beat 255 the stream's ``tready`` stays low until the next
+capture, so a stream that finishes first waits for the other. PAIR_COUNT
+increments when both streams are complete.
 
-The two markers of a capture are paired to one block. When one stream
+The two markers of a capture are paired to one block. While both streams
+drop beats before their markers they are kept in step as in the settle wait
+(below), so a ``tvalid`` gap on one stream holds the other. When one stream
 takes its marker while the other stream is still dropping beats, the first
 stream keeps its block only if the other stream's marker is among the next
 32 beats that the other stream accepts. Otherwise the first stream drops
-the beats it has taken and hunts for its next marker with ``tready`` high.
-While the other stream still hunts, the first stream takes no more than 33
-beats of its block and then holds ``tready`` low, so that it cannot reach
-its next marker during a ``tvalid`` gap on the other stream.
-The window is counted in beats, so a ``tvalid`` gap of any length on either
-stream does not change the outcome. With both streams valid and their
-markers on corresponding beats, the capture of a block takes 256 cycles.
+the beats it has taken and hunts for its next marker. While the other
+stream still hunts, the first stream takes no more than 33 beats of its
+block and then holds ``tready`` low, so that it cannot reach its next
+marker during a ``tvalid`` gap on the other stream. The window is counted
+in beats, so a ``tvalid`` gap of any length on either stream does not
+change the outcome. With both streams valid and their markers on
+corresponding beats, the capture of a block takes 256 cycles.
 
 During the settle wait the beats of both streams are accepted and dropped,
 markers included, and the two streams are kept in step. A stream's
@@ -199,8 +203,9 @@ markers included, and the two streams are kept in step. A stream's
 other, counting the beat that its ``tready`` may still take at the next
 edge, so the numbers of beats dropped on the two streams never differ by
 more than two. With ``tvalid`` high on both streams both ``tready`` are high
-for the whole wait. In the other states, and in core reset, both ``tready``
-are low.
+for the whole wait. Between the settle wait and the capture both
+``tready`` are low for one cycle. In the other states, and in core reset,
+both ``tready`` are low.
 
 2.3 Front end obligations
 -------------------------
