@@ -662,9 +662,10 @@ given below.
        its next 32 beats
      - The first stream's beats are dropped and it hunts for its next
        marker (section 2.2).
-   * - ``tvalid`` low on one stream during the settle wait
+   * - ``tvalid`` low on one stream during the settle wait, or while both
+       streams drop beats before their markers
      - The other stream's ``tready`` falls once it has dropped two beats
-       more. The wait still ends after SETTLE cycles.
+       more. The settle wait still ends after SETTLE cycles.
 
 7 Releases
 ==========
