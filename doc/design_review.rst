@@ -531,3 +531,55 @@ section 4. Each test fails on the RTL before its fix and passes after it.
        sets, the snapshot and the term decode. The range hits are
        registered a stage earlier, so the accumulate loop keeps its depth.
      - ``two_ranges``
+
+The repairs change the capture and the command crossing, so they were
+reviewed in turn against the requirements and the specifications, with
+cases worked in simulation. The faults found in the repairs, and one found
+by a new test, are listed below. Each is fixed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E5
+     - Streams 40 beats apart at a capture start, with a long ``tvalid``
+       gap on the observation around its marker. The reference took its
+       whole block during the gap, returned to the hunt when the window
+       expired, took its next marker at once and was paired with the
+       observation's block one block behind.
+     - Medium
+     - A stream that has taken its marker takes at most 33 beats while the
+       other still hunts (interface specification, section 2.2).
+     - ``align_apart``
+   * - E6
+     - A ``tvalid`` gap on one stream while both streams hunted let the
+       other stream run ahead. Gaps of 40 to 200 cycles left the engine in
+       CAPTURE with no pair, and one of 240 cycles paired two different
+       blocks.
+     - High
+     - The hunt keeps the two streams in step as the settle wait does.
+     - ``align_hunt``
+   * - E7
+     - Both resets ending on one edge left the load toggle cleared and its
+       copy set, so the core applied a load that was never written.
+     - Low
+     - At an edge with both domains in reset the toggle takes the copy
+       gated by the live core reset, and the copy takes the toggle gated
+       by the register file's reset, so both clear (block specification,
+       section 5.2).
+     - None at the ports, because the load applies INIT values that the
+       reset has cleared to coefficients that are already zero. A
+       directed simulation of toggle and copy at every alignment of the
+       two resets' ends
+   * - E8
+     - After beat 254 ``tready`` is low in every second cycle until beat
+       255 arrives, which the interface specification did not state.
+     - Low
+     - Stated in the interface specification, section 2.2. The RTL is
+       unchanged, because ``tvalid`` is seen only behind its input flop.
+     - ``handshake`` runs (random ``tvalid`` gaps)
