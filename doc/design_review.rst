@@ -582,4 +582,6 @@ by a new test, are listed below. Each is fixed in release 1.2.
      - Low
      - Stated in the interface specification, section 2.2. The RTL is
        unchanged, because ``tvalid`` is seen only behind its input flop.
-     - ``handshake`` runs (random ``tvalid`` gaps)
+     - A directed simulation of gaps of 0 to 3 cycles after beat 254
+       (256, 258, 258 and 260 cycles a block). The testbench does not check
+       the pattern.
