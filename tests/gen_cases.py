@@ -1516,6 +1516,38 @@ APART_INIT = [[(500 * distance + 11 * index, -200 * index - distance) for index 
               for distance in APART_DISTANCES]
 
 
+def run_align_hunt():
+    run = Run("align_hunt", 1717)
+    pair = flow_setup(run, HUNT_GAPS[0][0])
+    numbers = [run.start()]
+    terms = False
+
+    # The first capture of an average starts after a settle wait, and both
+    # streams drop beats until the marker of the next block. One stream
+    # stops at the start of that capture, or four beats into it, while the
+    # other stays valid.
+    for settle, stream, gap, offset in HUNT_GAPS:
+        if settle != run.committed.settle:
+            run.configure(settle=settle)
+            run.checks_after(numbers, terms=terms)
+            numbers = run.average([pair, pair])
+        run.emit("wait_update", numbers[-1])
+        run.emit("stall", stream, 0, settle + offset, gap)
+        run.checks_after(numbers, terms=terms)
+        run.poll(PAIR_COUNT, run.pair_count + 1, MASK32, 4000)
+        numbers = run.average([pair, pair])
+        terms = True
+    run.checks_after(numbers)
+    run.finish()
+    return run
+
+
+# A settle time of 260 starts the capture at beat 4 of a block, so the hunt
+# is longer than the longest gap.
+HUNT_GAPS = ([(64, stream, gap, offset) for gap in (40, 100) for stream in (1, 0) for offset in (0, 4)]
+             + [(260, stream, 240, offset) for stream in (1, 0) for offset in (0, 4)])
+
+
 # ----------------------------------------------------------------------------
 # Two bin ranges per term
 # ----------------------------------------------------------------------------
@@ -1582,7 +1614,7 @@ NAME.basis    closed-loop basis and error blocks, 9 per set ($readmemh)
 
 RUNS = [run_workload, run_handshake, run_limits, run_closed_loop, run_core_reset, run_axil_reset, run_config,
         run_reset_write, run_axil_reset_load, run_align_settle, run_align_reset, run_two_ranges,
-        run_align_apart]
+        run_align_apart, run_align_hunt]
 
 
 def main():
