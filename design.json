@@ -78,7 +78,7 @@
       "+test=flags_strobe",
       "+test=flags_timing",
       "+test=flags_reset",
-      "+test=reset_write,axil_reset_load,align_settle,align_reset,two_ranges,clear_reset,align_apart"
+      "+test=reset_write,axil_reset_load,align_settle,align_reset,two_ranges,clear_reset,align_apart,align_hunt"
     ]
   },
   "spec": "doc/imdc.rst",
