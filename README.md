@@ -6,7 +6,8 @@ signal and of the feedback receiver on two AXI4-Stream inputs, transforms
 both with an in-place radix-2 FFT, aligns the observation by a fractional
 delay, windows both spectra, and averages the cross-spectrum and both
 powers over 2 to 64 block pairs in two SRAM banks. A final pass sums the
-averages over up to eight IMD terms, and a Newton step updates eight
+averages over up to eight IMD terms, each defined by two bin ranges, and a
+Newton step updates eight
 complex coefficients, which leave on a valid/ready port. Control and status
 are on AXI4-Lite. The block is hardened flat on ASAP7 at 1.0 GHz as the
 level `imdc`, with six SRAM macros.
@@ -225,16 +226,8 @@ Known weaknesses:
   chosen at SS. At FF they give the `clk` inputs 4.7 ps more hold and the
   outputs 7.8 ps more setup than the sign-off run (design review, finding
   C15).
-- A write whose AW and W transfers fall in the first two `axil_clk`
-  cycles of a core reset is accepted, because `awready` and `wready`
-  follow the reset with a delay, and a load command written then is lost
-  (found in simulation of the released RTL, design review, section 6). The
-  interface specification says that no write is accepted while the core
-  is in reset.
 - Hold at FF is +6.4 ps, below the 10 ps to which the flow repairs it
   (integration notes, section 2.1).
-- The abstract carries no SYMMETRY statement, so the orientations that the
-  integration notes allow must be enabled in the top's placer.
 - In shift mode a plain OpenSTA session with the kit's clock-gate Liberty
   leaves the registers behind clock gates unclocked (integration notes,
   section 1.1).
@@ -248,13 +241,12 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: model self-checks, testbench and mutants through signoff, the flow through global placement, the placed-design checks and `signoff run --early`, then the patched copy of ECO 1 and its twelve testbench runs |
+| `make test` | The test command: model self-checks, then `signoff run --only lock,design,bench,coverage,mutants` on the RTL in rtl/, which is the RTL that the release ships, at the locked bars, the four-state run and its self-test, the flow through global placement, the placed-design checks and `signoff run --early` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, or hold is under 7 ps, it repairs slew, setup (5 ps margin) and hold (10 ps, with the kit's delay cells) with the extracted parasitics and routes again the nets of the added and changed cells, keeping every other wire (about 50 minutes); a setup miss left after that is repaired by flavor swaps, which need no route; `ECO_REPAIR=0` only reports (flow/scripts/eco_*) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
 | `make signoff` | The full flow to GDS (with `eco`), the hand-off views, a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
 | `make views` | The flow to the final database, then `make write-views`: hand-off views into build/views (Liberty SS and FF, each in a session of its own corner, LEF, hand-off SDC per mode, GDS, netlist, SPEF), the floorplan checks with the abstract's M7 shapes against the reservation, and the hand-off SDC read-back (tools/check_handoff_sdc.py). About 2.5 minutes on a final database |
 | `make write-views` | The same views of the database that build/ holds, without running any flow stage |
-| `make eco-signoff` | ECO 1 (FLAGS write-one-to-clear, release 1.2) from the release's final database, at 4 threads (`ECO_CORES`): `eco-synth` (patched copy through the frozen synthesis settings, variant eco1), `eco-patch` (changed cones copied into the database, eco/scripts), `eco-route` (hold repair on the start's parasitics, new cells placed with every start cell locked, touched nets routed, extraction, repair on it, final report and GDS), `eco-figures`, `eco-views` (views into build/eco/views), `eco-checks` and a sign-off run of signoff/imdc_eco1.toml |
 | `python3 tests/gen_cases.py` | Regenerates the testbench cases from the reference model |
 
 `build/` is where every result goes; make it a link to a scratch folder if
@@ -273,6 +265,7 @@ the checkout is small.
 | flow/ | ORFS configuration and hook scripts |
 | tools/ | Generators, placed-design checks, reports and pictures |
 | signoff/ | Sign-off configuration, locked limits, pending items |
+| eco/ | Functional ECO 1 (FLAGS write as a patch on release 1.1.2's layout), kept as it ran at commit 347fc31 and used by neither the build nor CI |
 | views/ | Committed hand-off views (generated by `make views`) |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Run table and records |
