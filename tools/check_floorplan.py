@@ -13,8 +13,11 @@ import sys
 
 import odb
 
-UTILIZATION      = 53.0
-UTILIZATION_BAND = 1.0
+# Outline fixed at RTL freeze, where the frozen RTL gave 53.06% utilization
+# at the floorplan (runs/05). Later RTL is placed in the same outline, so
+# its utilization is a figure, not a target.
+FROZEN_DIE_UM    = (0.0, 0.0, 187.424, 116.64)
+FROZEN_CORE_UM   = (2.16, 2.16, 185.22, 114.48)
 ASPECT           = 1.6
 ASPECT_BAND      = 0.02
 HALO_UM          = 2.0
@@ -161,6 +164,15 @@ def scan_loads(net, inverted=False, depth=0):
 # Checks
 # ----------------------------------------------------------------------------
 
+def check_frozen_outline(block):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    found = [tuple(round(microns(block, value), 3) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+             for box in (die, core)]
+    report("outline", found == [FROZEN_DIE_UM, FROZEN_CORE_UM],
+           f"die {found[0]} and core {found[1]} um (fixed at RTL freeze: {FROZEN_DIE_UM} and {FROZEN_CORE_UM})")
+
+
 def check_outline(floorplan):
     core = floorplan.getCoreArea()
     die = floorplan.getDieArea()
@@ -171,8 +183,7 @@ def check_outline(floorplan):
             continue
         area += master.getWidth() * master.getHeight()
     utilization = 100.0 * area / (core.dx() * core.dy())
-    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND,
-           f"{utilization:.2f}% at the floorplan (target {UTILIZATION:.0f} +/- {UTILIZATION_BAND:.0f})")
+    print(f"INFO  {'utilization':<16} {utilization:.2f}% at the floorplan, in the outline fixed at RTL freeze")
 
     aspect = core.dx() / core.dy()
     report("aspect", abs(aspect / ASPECT - 1) <= ASPECT_BAND,
@@ -512,10 +523,11 @@ def main():
         settings = {}
         report("settings", False, f"no flow settings at {arguments.config}")
 
+    check_frozen_outline(block)
     if os.path.exists(floorplan_path):
         check_outline(load(floorplan_path)[1])
     else:
-        report("utilization", False, f"no floorplan database at {floorplan_path}")
+        report("floorplan", False, f"no floorplan database at {floorplan_path}")
 
     macros = find_macros(block)
     check_macros(block, macros)

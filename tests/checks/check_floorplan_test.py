@@ -47,13 +47,13 @@ else:
 
 # Damaged copy
 # The checker must exit non-zero and name the R90 macro, the coefficient
-# pin on the west edge and the wire on a reserved M7 track.
+# pin on the west edge, the wire on a reserved M7 track and the taller die.
 with tempfile.TemporaryDirectory() as scratch:
     damaged = os.path.join(scratch, "damaged.odb")
     subprocess.run(["openroad", "-no_splash", "-python", "-exit", os.path.join(here, "damage_floorplan.py"),
                     arguments.database, damaged], check=True, capture_output=True)
     code, failures, output = check(damaged)
-    expected = ["macro u_avg_odd", "pins 1", "M7 tracks"]
+    expected = ["macro u_avg_odd", "pins 1", "M7 tracks", "outline die"]
     if code != 0 and all(item in failures for item in expected):
         passed += 1
         print(f"ok    damaged copy fails on: {', '.join(failures)}")

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # damage_floorplan.py
-# Copy of a placed database with two floorplan faults
+# Copy of a placed database with four floorplan faults
 # ----------------------------------------------------------------------------
 
 import sys
@@ -43,5 +43,9 @@ encoder.newPath(m7, "ROUTED")
 encoder.addPoint(x, die.yMin() + die.dy() // 3)
 encoder.addPoint(x, die.yMin() + die.dy() // 2)
 encoder.end()
+
+# Core one site narrower than the frozen outline
+core = block.getCoreArea()
+block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax() - round(0.054 * block.getDbUnitsPerMicron()), core.yMax()))
 
 odb.write_db(database, target)
