@@ -7,15 +7,16 @@ Ilmenite-IMDC integration notes
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
 by the top level like a macro. These notes and the committed views describe
-release 1.1.2 (commit cdcc6a9, release run 22). Its layout, netlist and parasitics are
-those of releases 1.1 (commit a482d0f, release run 20) and 1.1.1 (commit
-9accb75, release run 21). Its timing models are written from the block's
-own port timing with its derates, in a late and an early model for each
-corner, its abstract carries a SYMMETRY statement, and its hand-off
-constraints list every group of statements in a fixed order (below).
-Release 1.0 (commit a2581be, release run 13) had the same ports and
-outline; where the views of an earlier release differ and a top built
-against them must check again, this is said below.
+release 1.2 (release run 24). Its RTL adds the FLAGS write, a second bin
+range per term and four repairs (interface specification, section 7), and
+its layout is new, built by the flow of release 1.1.2 (with one repair of
+its tree stage) in the outline fixed at RTL freeze. The ports, the pin order and sides, the outline, the supply
+straps and the M7 reservation are those of releases 1.0 to 1.1.2, so a
+top's floorplan stands. Every other view is new: a top built on release
+1.1.2 or earlier must read the new abstract, timing models and hand-off
+constraints and time every path through the block's pins again. Where the
+views of an earlier release differ in kind, this is said below.
+
 The views below are written from the final
 database by ``make views``, which ``make signoff`` runs ahead of the sign-off
 command. The Liberty views, the abstract and the hand-off constraints are
