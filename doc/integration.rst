@@ -6,8 +6,10 @@ Ilmenite-IMDC integration notes
 ================
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
-by the top level like a macro. These notes and the committed views describe
-release 1.2 (release run 24). Its RTL adds the FLAGS write, a second bin
+by the top level like a macro. These notes describe release 1.2, whose
+layout (release run 24) has no final database yet. The committed views and
+the figures below are those of release 1.1.2 (commit cdcc6a9, release run
+22) unless said otherwise. Release 1.2's RTL adds the FLAGS write, a second bin
 range per term and four repairs (interface specification, section 7), and
 its layout is new, built by the flow of release 1.1.2 (with one repair of
 its tree stage) in the outline fixed at RTL freeze. The ports, the pin order and sides, the outline, the supply

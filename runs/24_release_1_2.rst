@@ -63,3 +63,30 @@ overflow and -1.8 ps of setup on the flow's estimate, and was stopped when
 E2 was repaired. Run 24B, with every repair up to E5, was stopped in the
 tree stage when the review showed E6 and E7. Run 24 is ``make signoff
 SIGNOFF_ARGS=--record NUM_CORES=12`` from a clean clone of commit e0f9e6d.
+
+Run 24
+------
+
+Synthesis gave 49,668 cells against 47,565 for release 1.1.2's RTL. The
+flow's estimates, at SS with the block's derates:
+
+.. table:: Run 24 by stage.
+
+   ====================================  ===========  ==========  ===============
+   Stage                                 Setup (ps)   Hold (ps)   Other
+   ====================================  ===========  ==========  ===============
+   Tree, after its repair                +1.5         -73.5       clock pin slew at most 42.5 ps
+   Global route, after setup repair      +0.6         n/a         0 overflow
+   Global route, after hold repair       -18.3        +2.8        1,602 hold buffers
+   Detailed route, extracted             -37.7        +1.0        0 violations, 45 setup misses
+   ECO repair, on its estimate           +7.4         +10.0       102 cells added, 230 nets touched
+   ====================================  ===========  ==========  ===============
+
+The worst paths after the route were the divider's remainder
+(``u_newton.u_divider.remainder[23]``, -37.7 ps) and the enable of the
+flags' clock gate (``u_control.u_flag_gate.u_icg/ENA``, -33.3 ps), which
+the FLAGS write lengthens. The ECO's route of the touched nets stopped
+twice with DRT-1231 on scan pins of untouched flops
+(``u_regfile.u_slave.write_data[9]``, ``u_control.pass_count[6]`` and
+others), each time about 27 minutes in, and the script removed those nets'
+wires and routed again.

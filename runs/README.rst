@@ -42,6 +42,9 @@ measured before global and detailed routing.
    21   release run 1.1.1, PASS     +5.5         0           +6.4        0        0         50291  7440      21
    22   release run 1.1.2, PASS     +5.5         0           +6.4        0        0         50291  7440      22
    23   ECO 1 patch, route unfin.   +5.5 est.    0           +9.7 est.   n/a      332 it.2  50365  n/a       23
+   24A  1.2 RTL, global route       -1.8         see record  +1.0        0        n/a       n/a    n/a       24
+   24B  1.2 RTL, stopped at tree    n/a          n/a         n/a         n/a      n/a       n/a    n/a       24
+   24   1.2 release run, routed     -37.7        see record  +1.0        0        0         n/a    n/a       24
    ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

@@ -20,8 +20,9 @@ the south-west corner, the averaging banks in the east half.
 
 ## Targets and results
 
-Each figure comes from run 21 (runs/21_release_run.rst) unless another run
-is named. Run 21 is `make signoff SIGNOFF_ARGS=--record` from a clean
+The layout figures below are those of release 1.1.2, the last signed-off
+release, whose RTL lacks release 1.2's function and repairs (Status). Each
+comes from run 21 (runs/21_release_run.rst) unless another run is named. Run 21 is `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of commit 9accb75: RTL to GDS with the ECO, the hand-off views,
 the sign-off command in both modes at SS, TT and FF, and the project's own
 checks, in 164 minutes at 12 threads. Its figures equal those of
@@ -45,7 +46,7 @@ same figures (runs/22_release_run.rst).
 | Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 judged DRC markers, 0 opens and shorts | 21 |
 | Static IR drop | within 2% per rail | 1.25% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 21 |
 | Power on the workload | | 67.17 mW (estimate, as above) | 21 |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 28 of 30 and 19 of 20 (survivors' reasons in tb/plan.rst) | 21 |
+| Testbench, coverage, mutants, release 1.2 RTL | pass, 90%, 26 of 30 and 14 of 20 | pass (16 runs), 100% lines and branches, 29 of 30 and 18 of 20 (survivors' reasons in tb/plan.rst) | `make test` at f29bfa3 |
 
 Release 1.1 recovers hold buffers, area and power with the RTL unchanged.
 Its own targets, against release 1.0, are listed below. Release 1.1.1 has
@@ -83,42 +84,34 @@ hardened sub-block, and no fault is planted.
 
 ## Status
 
-**Release 1.1.2 is signed off and is the current release.** Run 22 gave
-SIGNOFF PASS at `imdc` at commit cdcc6a9, with `lock` passed, every
-applicable check of the sign-off command passed in both modes at every
-corner, the seven rebuilt views equal to the committed ones, and every
-project check passed, the models' new accuracy check among them. Its
-layout is release 1.1's. Its timing models are written from the block's
-own timing of every port, with the derates, both pins' transitions and a
-late and an early model for each corner, and lie within 0.33 ps of the
-block's sign-off timing at all 568 port checks of each corner, where
-release 1.1.1's models were off by up to 27 ps (integration notes,
-section 1, and design review, findings C9 to C17). A top built on the
-models of 1.1.1 or earlier must time every path through the block's pins
-again. Release 1.1.1's models had already dropped the input driver that
-the models of 1.0 and 1.1 counted into every arc (finding C8).
+**Release 1.1.2 is the last signed-off release (run 22, commit cdcc6a9),
+and the committed views are still its views. Release 1.2 is not signed
+off.** Its RTL, specification and testbench are complete on main, and CI
+(`make test`) passes on them. Its layout, run 24 (`make signoff
+SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone of commit e0f9e6d),
+had routed with no violation and was in the ECO's route of its touched
+nets when this was written, so release 1.2 has no final database, views
+or sign-off run yet. Until they land, `signoff run` on a build of this
+commit fails `rebuilt`, because the committed views are release 1.1.2's.
 
-**Release 1.2 is in progress and not signed off.** It adds one function as
-an ECO on the released layout: a write to FLAGS clears the selected sticky
-flags (interface specification, section 4.5). The interface specification
-and the block specification already describe release 1.2 and say what
-1.1.x lacks. The RTL, model and testbench changes are patches in eco/,
-which `make eco-sources` applies to a copy under build/ while the frozen
-sources stay as they are. On that copy every testbench run passes (the
-nine of the block and three new FLAGS runs), with 100% line and branch
-coverage and 28 of 30 and 19 of 20 mutants killed. The functional patch on
-a copy of the final database adds 96 cells (74 gates, 2 scan flops, 20
-hold cells) and removes 22, moves no start cell, and passed `equiv`,
-`rtl`, `frozen`, the floorplan, scan shift and four-state checks on the
-placed patch. The detailed route of its 175 touched nets did not finish
-(runs/23_eco1_patch.rst), so the patched block has no parasitics, views
-or sign-off yet, and `make eco-signoff` has not run from the start as one
-command. Design review finding E1 (section 6), a fault of the released
-RTL that the ECO's review showed, is open.
+Release 1.2 carries the FLAGS write (interface specification, section
+4.5), a second bin range for every IMD term (RANGE2_t, block
+specification, section 4.5) and the repairs of design review, section 6:
+a write taken at the start of a core reset is held and performed after it
+(E1), the settle wait and the hunt keep the two streams in step and the
+capture pairs the markers of one block (E2, E5, E6), and a reset of either
+domain alone, or both resets ending together, issues no command (E3, E7).
+Each repair has a testbench run that fails on the RTL before it
+(runs/24_release_1_2.rst). The block is laid out anew from this RTL in the
+outline fixed at RTL freeze, with the flow of release 1.1.2. The FLAGS
+write was first made as an ECO on release 1.1.2's layout (run 23); its
+patches and scripts stay in eco/, with signoff/imdc_eco1.toml, as they ran
+at commit 347fc31 (`make eco-signoff` there), and neither the build nor CI
+uses them.
 
-Release 1.1 changes the clock structure, the scan order, the hold repair
+Release 1.1 changed the clock structure, the scan order, the hold repair
 and the ECO stage with the RTL unchanged (block specification, sections 5
-and 6, and the design review, section 4):
+and 6, and the design review, section 4), and release 1.2 keeps them:
 
 - The scan chains are walked again after the tree along their placement
   order, preferring a flop of the same clock leaf, then a link whose
@@ -136,9 +129,11 @@ and 6, and the design review, section 4):
 Release 1.0 (a2581be, run 13) stays reproducible as described under
 Releases.
 
-**RTL freeze.** The RTL is frozen at commit e523b67. The outline that 53%
+**RTL freeze.** The RTL was frozen at commit e523b67. The outline that 53%
 starting utilization gave for it is a die of 187.424 x 116.640 um
-(21,861.1 um2) with a core of 183.060 x 112.320 um, set in flow/config.mk.
+(21,861.1 um2) with a core of 183.060 x 112.320 um, set in flow/config.mk
+and held by the floorplan check. The RTL of release 1.2 is placed in the
+same outline at 54.57% starting utilization (run 24).
 
 `BUTTERFLIES` is 1. The trial synthesis gave 53,637 cells with two units
 against a synthesis budget of about 47,000, so the specification's
@@ -154,9 +149,11 @@ The design is flat, so no flat-timing script is needed.
 | 1.1 | a482d0f | run 20, SIGNOFF PASS | Scan chains walked again after the tree by clock leaf and derated hold figure, SRAM clock pins timed to their launch registers, a shared first clock buffer, late port register leaves fed higher, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells, an ECO that routes only the touched nets and ends with flavor swaps. 2,148 hold buffers, 50,291 cells, 7,440.2 um2, 67.17 mW |
 | 1.1.1 | 9accb75 | run 21, SIGNOFF PASS | Timing models written with ideal input drive, so the top counts its own driver once; the view script stops on any input with a transition. Layout, abstract and hand-off SDCs as 1.1 |
 | 1.1.2 | cdcc6a9 | run 22, SIGNOFF PASS | Timing models from the block's own port timing with its derates, tables of both pins' transitions, late and early models per corner, checked port by port against the block (within 0.33 ps); hand-off SDCs in a fixed order at any thread count; abstract with SYMMETRY X Y. Layout as 1.1 |
+| 1.2 | main, not released | run 24, not finished | FLAGS write-one-to-clear, second bin range RANGE2_t per term, a write at the start of a core reset held, streams kept in step and markers paired, no command from a reset of one domain (design review, section 6); new layout in the frozen outline |
 
 To rebuild a release, check out its commit and run `make signoff` with
-`build/` empty (NUM_CORES=12). Release 1.1.2 (commit cdcc6a9) took three
+`build/` empty (NUM_CORES=12). Release 1.2 is built the same way from
+main; its layout takes about three and a half hours at 12 threads. Release 1.1.2 (commit cdcc6a9) took three
 hours and 33 minutes with the machine shared for part of it; its release
 run is run 22 (runs/22_release_run.rst). Release 1.1.1 (commit 9accb75)
 takes about two hours and 45 minutes; its release run is run 21 (runs/21_release_run.rst). Release
