@@ -88,5 +88,34 @@ flags' clock gate (``u_control.u_flag_gate.u_icg/ENA``, -33.3 ps), which
 the FLAGS write lengthens. The ECO's route of the touched nets stopped
 twice with DRT-1231 on scan pins of untouched flops
 (``u_regfile.u_slave.write_data[9]``, ``u_control.pass_count[6]`` and
-others), each time about 27 minutes in, and the script removed those nets'
-wires and routed again.
+others), each time about 27 minutes in, and the script removed the wires
+of every net of the named flops and routed again. The third attempt ran
+all 64 iterations in 41 minutes and ended with 1,074 violations, so the
+stage failed and run 24 stopped there:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1074.
+   eco: detailed route attempt 3 ended after 2477 s
+   Error: eco_repair.tcl, 249 eco: 1074 routing violations after the ECO
+
+Of the 1,074 violations, 1,055 are metal spacing, 11 shorts, 6 end-of-line
+keep-outs and 2 rechecks. 1,053 involve a clock net, mostly on M1 and M2
+against the VDD and VSS rails (``clknet_0_...g_term[7].gated_clk`` alone
+has 22), across 307 signal nets. Run 19's ECO route, with no DRT-1231,
+left none. The cause is not established. The clock nets of the two named
+flops lost their wires in the retries, but the violations reach clock
+nets far from them, which points at the state that an aborted route
+leaves behind. The next run should not retry in the aborted database: on
+the first DRT-1231 it can restart from the saved route database with the
+named nets added to the touched set, or remove every signal wire and route
+along the guides (74 minutes at 12 threads in run 17).
+
+What was not run
+----------------
+
+Run 24 has no final database, so release 1.2 has no GDS, views, parasitics,
+sign-off run or project checks (``make checks``), and no figure of its
+layout after the route is measured. The RTL, the testbench, coverage and
+mutants, the flow through placement and ``signoff run --early`` passed in
+CI (13 min 50 s at 3 threads).

@@ -44,7 +44,7 @@ measured before global and detailed routing.
    23   ECO 1 patch, route unfin.   +5.5 est.    0           +9.7 est.   n/a      332 it.2  50365  n/a       23
    24A  1.2 RTL, global route       -1.8         see record  +1.0        0        n/a       n/a    n/a       24
    24B  1.2 RTL, stopped at tree    n/a          n/a         n/a         n/a      n/a       n/a    n/a       24
-   24   1.2 release run, routed     -37.7        see record  +1.0        0        0         n/a    n/a       24
+   24   1.2, ECO route failed       -37.7        see record  +1.0        0        1074 ECO  n/a    n/a       24
    ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

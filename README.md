@@ -89,9 +89,10 @@ and the committed views are still its views. Release 1.2 is not signed
 off.** Its RTL, specification and testbench are complete on main, and CI
 (`make test`) passes on them. Its layout, run 24 (`make signoff
 SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone of commit e0f9e6d),
-had routed with no violation and was in the ECO's route of its touched
-nets when this was written, so release 1.2 has no final database, views
-or sign-off run yet. Until they land, `signoff run` on a build of this
+routed with no violation, but the ECO's route of the nets that its repair
+touched stopped twice with DRT-1231 and ended with 1,074 violations, most
+of them clock wires against the rails (runs/24_release_1_2.rst). Release
+1.2 therefore has no final database, views or sign-off run yet. Until they land, `signoff run` on a build of this
 commit fails `rebuilt`, because the committed views are release 1.1.2's.
 
 Release 1.2 carries the FLAGS write (interface specification, section
@@ -149,7 +150,7 @@ The design is flat, so no flat-timing script is needed.
 | 1.1 | a482d0f | run 20, SIGNOFF PASS | Scan chains walked again after the tree by clock leaf and derated hold figure, SRAM clock pins timed to their launch registers, a shared first clock buffer, late port register leaves fed higher, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells, an ECO that routes only the touched nets and ends with flavor swaps. 2,148 hold buffers, 50,291 cells, 7,440.2 um2, 67.17 mW |
 | 1.1.1 | 9accb75 | run 21, SIGNOFF PASS | Timing models written with ideal input drive, so the top counts its own driver once; the view script stops on any input with a transition. Layout, abstract and hand-off SDCs as 1.1 |
 | 1.1.2 | cdcc6a9 | run 22, SIGNOFF PASS | Timing models from the block's own port timing with its derates, tables of both pins' transitions, late and early models per corner, checked port by port against the block (within 0.33 ps); hand-off SDCs in a fixed order at any thread count; abstract with SYMMETRY X Y. Layout as 1.1 |
-| 1.2 | main, not released | run 24, not finished | FLAGS write-one-to-clear, second bin range RANGE2_t per term, a write at the start of a core reset held, streams kept in step and markers paired, no command from a reset of one domain (design review, section 6); new layout in the frozen outline |
+| 1.2 | main, not released | run 24, stopped in the ECO route | FLAGS write-one-to-clear, second bin range RANGE2_t per term, a write at the start of a core reset held, streams kept in step and markers paired, no command from a reset of one domain (design review, section 6); new layout in the frozen outline |
 
 To rebuild a release, check out its commit and run `make signoff` with
 `build/` empty (NUM_CORES=12). Release 1.2 is built the same way from
@@ -201,8 +202,11 @@ Known weaknesses:
   once routed, so an SRAM input whose launching register has the longer
   clock wires loses about 13 to 17 ps of hold in the detailed route (runs
   17 and 19). The ECO repairs these on the extracted parasitics.
-- The ECO's route of the touched nets takes about 50 minutes, since the
-  router's passes still walk the whole die, and the detailed route about
+- The ECO's route of the touched nets can stop with DRT-1231 on pins of
+  untouched flops. Its retries in the aborted database left 1,074
+  violations in run 24 (cause not established). It takes about 50
+  minutes even when it succeeds, since the router's passes still walk the
+  whole die, and the detailed route about
   67 minutes against release 1.0's 55, for a cause not found.
 - The chains that the tree stage stitches again are checked only on the
   final database, by `make checks` and sign-off's equivalence. CI checks
