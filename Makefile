@@ -47,6 +47,11 @@ route:
 # which needs no route, chosen in a fourth and made by odb in a fifth, and
 # the figures of the swapped database in a sixth (flow/scripts/eco_*).
 # Its result replaces 5_route.odb, from which the final stage starts.
+# The repair session routes the whole block again (ECO_FULL_ROUTE=1): the
+# route of the touched nets alone stopped twice with DRT-1231 on pins of
+# untouched flops in runs/24 and then diverged, while every full route of
+# this block has ended with no violation.
+ECO_FULL_ROUTE ?= 1
 ECO_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_figures.tcl \
   flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.py
 
@@ -56,7 +61,7 @@ eco: route
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) constraints/imdc_flow.sdc
 	$(ORFS) ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	$(ORFS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) ECO_DB=5_4_eco.odb ECO_SPEF=5_4_eco_after FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after

@@ -11,14 +11,15 @@
 # inputs at FF; 30 data pins over the 0.32 ns slew limit on one net). This
 # session reads the extracted parasitics for each corner, repairs slew and
 # then setup and hold, places the new and resized cells with every other
-# cell held in place, and routes again the nets of the cells that were
-# added or changed; should that route fail, the whole block is routed again
-# along its global route. It writes 5_4_eco.odb; a database with nothing to
+# cell held in place, and routes the block again along its global route
+# (or, with ECO_FULL_ROUTE=0, only the nets of the cells that were added or
+# changed). It writes 5_4_eco.odb; a database with nothing to
 # repair is copied unchanged. The database is loaded fresh, never extracted
 # in this session (runs/08).
 #
 # ECO_REPAIR=0 turns the repair off, so that the stage only reports.
-# ECO_FULL_ROUTE=1 routes the whole block again after the repair.
+# ECO_FULL_ROUTE=0 routes only the touched nets after the repair; the
+# Makefile sets 1, the whole block.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -142,15 +143,18 @@ proc eco_unroute_net {net} {
   return 1
 }
 
-# Only the touched nets lose their wires, and the detailed route works on
-# them alone. On the routed database of runs/09 this stopped with DRT-1231
-# (a pin without an access point) on nets that had kept their wires, so the
-# nets of every instance that such a message names lose their wires too,
-# and the route runs again, up to five times. Should it still stop, every
-# signal wire is removed and the whole block is routed again along the
+# With ECO_FULL_ROUTE=1 (the Makefile's default) every signal wire, the
+# clock nets' too, is removed and the whole block is routed again along the
 # global route's guides, which the incremental global route has updated
-# for the touched nets (a full detailed route: 74 minutes at 12 threads in
-# runs/17).
+# for the touched nets: a full detailed route, as in runs/17 (0 violations,
+# 74 minutes at 12 threads). Otherwise only the touched nets lose their
+# wires and the route keeps the rest; should that route stop with
+# DRT-1231 (a pin without an access point, on a net that kept its wires),
+# the session goes over to the full route at once. In runs/24 the route of
+# the touched nets stopped so twice, and a third attempt, made in the
+# aborted database after the named flops' nets (clock nets among them) had
+# lost their wires, ended with 1,074 violations, almost all between gated
+# clock nets and the rails on M1 and M2.
 set unrouted 0
 if {$full_route} {
   foreach net [$block getNets] {
@@ -198,46 +202,16 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [eco_named_pins $log_file $message]
-  puts "eco: detailed route attempt $attempt stopped after [expr {[clock seconds] - $start}] s ($message); pins named so far: [llength $pins]"
-  if {[llength $pins] == 0 || $attempt >= 7} {
-    error "eco: detailed route stopped ($message), attempt $attempt, pins named: [llength $pins]"
+  puts "eco: detailed route attempt $attempt stopped after [expr {[clock seconds] - $start}] s ($message); pins named: [llength $pins]"
+  if {[llength $pins] == 0 || $full_route} {
+    error "eco: detailed route stopped ($message), attempt $attempt, full route $full_route, pins named: [llength $pins]"
   }
   set removed 0
-  if {$attempt >= 6 && !$full_route} {
-    # The last resort: the whole block is routed again.
-    foreach net [$block getNets] {
-      incr removed [eco_unroute_net $net]
-    }
-    set full_route 1
-    puts "eco: wires of all $removed remaining routed signal nets removed; the whole block is routed again"
-    continue
+  foreach net [$block getNets] {
+    incr removed [eco_unroute_net $net]
   }
-  foreach pin $pins {
-    set slash [string last / $pin]
-    if {$slash < 0} {
-      set bterm [$block findBTerm $pin]
-      if {$bterm eq "NULL"} {
-        error "eco: no port for pin $pin"
-      }
-      incr removed [eco_unroute_net [$bterm getNet]]
-      continue
-    }
-    set name  [string range $pin 0 [expr {$slash - 1}]]
-    set inst  [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {"\\" ""} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        incr removed [eco_unroute_net $net]
-      }
-    }
-  }
-  puts "eco: wires of $removed more nets removed after DRT-1231"
+  set full_route 1
+  puts "eco: wires of all $removed remaining routed signal nets removed; the whole block is routed again"
 }
 set violations [detailed_route_num_drvs]
 puts "eco: detailed route left $violations violations"
