@@ -53,6 +53,62 @@ eco_figures before
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst hold %.2f ps, pass figure %.2f ps" $worst_hold $hold_pass]
 
+# ---- Clock leaves over the slew bound --------------------------------------
+
+# The tree stage splits a leaf whose clock pins span more than 45 um at the
+# median of its longer side (post_cts.tcl). Where a macro stands inside the
+# leaf, the half beyond the median can still hold pins on both sides of it:
+# in runs/25 leafsplit_net_16 ran 111 um of wire round u_avg_even to seven
+# accumulator registers, two of which read 77.0 ps of clock slew at TT
+# against the limit of 60 (85.9 ps at SS). Each leaf with a register clock
+# pin over ECO_LEAF_SLEW ps at any corner (default 55, which allows for the
+# 10% between SS and TT and a few ps of route) is split again at the widest
+# gap between its pins along its longer side: a copy of its buffer, fed
+# from the same net, takes the pins beyond the gap and stands at their
+# centroid. The slews are read before any edit, since a timing query after
+# an odb edit with no new estimate stops OpenSTA (EST-0104, runs/24).
+set leaf_slew [expr {[info exists ::env(ECO_LEAF_SLEW)] ? $::env(ECO_LEAF_SLEW) : 55}]
+
+# Load pins of a leaf net: driven by a buffer, loading only clock pins of
+# registers and macros, less the tree builder's dummy loads; empty for any
+# other net (as leaf_sinks in post_cts.tcl).
+proc eco_leaf_sinks {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set load_master [[$iterm getInst] getMaster]
+    if {![$load_master isBlock] && ![string match *DFF* [$load_master getName]] && ![string match SDF* [$load_master getName]]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+set slow_leaves [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $leaf_slew} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set worst [expr {[dict exists $slow_leaves [$net getName]] ? [lindex [dict get $slow_leaves [$net getName]] 1] : 0}]
+  dict set slow_leaves [$net getName] [list $net [expr {max($worst, $slew)}]]
+}
+
 proc pass_through {reason} {
   puts "eco: $reason; the routed database passes unchanged"
   # Copied, not written from this session.
@@ -61,8 +117,8 @@ proc pass_through {reason} {
   exit
 }
 
-if {$::eco_hold == 0 && $::eco_setup == 0 && $::eco_slew == 0 && $worst_hold >= $hold_pass} {
-  pass_through "no hold, setup or slew violation after extraction, and hold at or over $hold_pass ps"
+if {$::eco_hold == 0 && $::eco_setup == 0 && $::eco_slew == 0 && $worst_hold >= $hold_pass && [dict size $slow_leaves] == 0} {
+  pass_through "no hold, setup or slew violation after extraction, hold at or over $hold_pass ps, and no clock leaf over $leaf_slew ps"
 }
 if {!$repair} {
   pass_through "$::eco_hold hold, $::eco_setup setup and $::eco_slew slew violations left unrepaired (ECO_REPAIR is 0)"
@@ -78,6 +134,66 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# ---- Clock leaves over the slew bound: the split (selected above) --------
+
+set leaf_splits 0
+dict for {name entry} $slow_leaves {
+  lassign $entry net slew
+  set sinks [eco_leaf_sinks $net]
+  if {[llength $sinks] < 2} {
+    puts "eco: leaf $name reads [format %.1f $slew] ps of clock slew but is no plain leaf; left as it is"
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order {}
+  foreach iterm $sinks x $xs y $ys {
+    lappend order [list [expr {$axis == 0 ? $x : $y}] $x $y $iterm]
+  }
+  set order [lsort -real -index 0 $order]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set gap [expr {[lindex $order $i 0] - [lindex $order [expr {$i - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set far [lrange $order $cut end]
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  set copy [odb::dbInst_create $block $master "eco_leafsplit_$leaf_splits"]
+  set copy_net [odb::dbNet_create $block "eco_leafsplit_net_$leaf_splits"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    lassign $entry key x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set copy_x [expr {int($sum_x / [llength $far]) - [$master getWidth] / 2}]
+  set copy_y [expr {int($sum_y / [llength $far]) - [$master getHeight] / 2}]
+  $copy setLocation $copy_x $copy_y
+  $copy setPlacementStatus PLACED
+  puts "eco: leaf $name ([format %.1f $slew] ps) split at a gap of [format %.1f [expr {$widest / 1000.0}]] um, [llength $far] of [llength $sinks] pins to eco_leafsplit_$leaf_splits"
+  incr leaf_splits
+}
+puts "eco: $leaf_splits clock leaves over $leaf_slew ps split"
 # Slew and load first, with the flow's margin, then setup with a margin of
 # 5 ps (run 09 signed off +0.4 ps at SS), then hold with the delay cells as
 # in the global route stage (post_global_route.tcl). None touches the clock
