@@ -41,37 +41,53 @@ cts:
 route:
 	$(ORFS) route
 
-# Slew and hold ECO on the routed database: extraction and figures in one
-# session, the repair from a freshly loaded database in a second, the
-# figures of its result in a third, setup repair by flavor swaps alone,
-# which needs no route, chosen in a fourth and made by odb in a fifth, and
-# the figures of the swapped database in a sixth (flow/scripts/eco_*).
-# Its result replaces 5_route.odb, from which the final stage starts.
+# Slew, clock leaf and hold ECO on the routed database, in three rounds of
+# sessions (flow/scripts/eco_*): extraction and figures, then the repair
+# from a freshly loaded database; extraction of its result, then hold
+# repair on it; extraction again, setup repair by flavor swaps alone, which
+# needs no route, chosen in one session and made by odb in another, and the
+# figures of the swapped database. Its result replaces 5_route.odb, from
+# which the final stage starts.
 # The repair session routes the whole block again (ECO_FULL_ROUTE=1): the
 # route of the touched nets alone stopped twice with DRT-1231 on pins of
 # untouched flops in runs/24 and then diverged, while every full route of
 # this block has ended with no violation.
 ECO_FULL_ROUTE ?= 1
-ECO_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_figures.tcl \
-  flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.py
 
 eco: route
-	$(MAKE) $(RESULTS)/5_4_eco.odb
+	$(MAKE) $(RESULTS)/5_4_eco_vt.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) constraints/imdc_flow.sdc
+# Round 1: extraction of the routed database, then the repair session.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl \
+  flow/scripts/eco_figures.tcl constraints/imdc_flow.sdc
 	$(ORFS) ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+# Round 2: extraction of the repaired and routed block, then hold repair
+# with a route of the touched nets (flow/scripts/eco_hold.tcl).
+$(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_4_eco.odb flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl \
+  flow/scripts/eco_figures.tcl
 	$(ORFS) ECO_DB=5_4_eco.odb ECO_SPEF=5_4_eco_after FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+	$(ORFS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+	test -f $@
+
+# Round 3: setup repair by flavor swaps on the extracted result, which
+# needs no route; its result replaces 5_route.odb.
+$(RESULTS)/5_4_eco_vt.odb: $(RESULTS)/5_4_eco_hold.odb flow/scripts/eco_extract.tcl flow/scripts/eco_vt.tcl \
+  flow/scripts/eco_vt_apply.py flow/scripts/eco_figures.tcl
+	$(ORFS) ECO_DB=5_4_eco_hold.odb ECO_SPEF=5_4_eco_hold_after FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_after
 	$(ORFS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
 	openroad -no_splash -python -exit flow/scripts/eco_vt_apply.py $(RESULTS)
 	$(ORFS) ECO_DB=5_4_eco_vt.odb ECO_SPEF=5_4_eco_vt_after FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_after
 	test -f $@
-	test -f $(RESULTS)/5_4_eco_vt.odb
 	cp $(RESULTS)/5_4_eco_vt.sdc $(RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_4_eco_vt.odb $(RESULTS)/5_route.odb
 

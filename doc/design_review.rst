@@ -319,7 +319,8 @@ trunk and the repair move, at SS and FF. Its findings are listed below.
        named pins' nets too, and after five stops the whole block is
        routed). A last session repairs setup on the extracted result by
        swaps to a faster flavor of the same cell, made by odb without a
-       route. The pass-through also needs hold of 7 ps or more.
+       route. The pass-through also needs hold of 7 ps or more. Release
+       1.2 routes the whole block again instead (section 7, P1).
      - Run 19: one cell swapped, setup +5.5 ps and hold +6.4 ps at
        sign-off; run 20 through ``make``
 
@@ -585,3 +586,46 @@ by a new test, are listed below. Each is fixed in release 1.2.
      - A directed simulation of gaps of 0 to 3 cycles after beat 254
        (256, 258, 258 and 260 cycles a block). The testbench does not check
        the pattern.
+
+7 Faults found in the layout of release 1.2
+===========================================
+
+Two faults of the flow were found while release 1.2 was laid out. They are
+listed in the same form as section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The ECO's route of the nets that its repair touched (C7) stopped
+       twice with DRT-1231 on scan pins of flops that it had not touched,
+       each time about 27 minutes in. The retries removed every wire of
+       the named flops, clock nets included, and ran again in the aborted
+       database; the third attempt ended with 1,074 violations, almost all
+       between gated clock nets and the rails on M1 and M2. The cause is
+       not established.
+     - High
+     - The ECO routes the whole block again along its global route after
+       its repair (``ECO_FULL_ROUTE=1``), and a route of the touched nets
+       alone, where chosen, goes over to the full route at its first
+       DRT-1231 stop instead of retrying.
+     - Run 24 (failed); run 25A: 0 violations after 83 minutes
+   * - P2
+     - The tree stage splits a leaf whose pins span more than 45 um at the
+       median of its longer side. A half of a term accumulate leaf kept
+       pins on both sides of ``u_avg_even``, and its 111 um of wire gave
+       two registers 77.0 ps of clock slew at TT against the limit of 60.
+       The tree stage's estimate (at most 42.5 ps at SS) did not show it,
+       and no cell change fixes it (75.2 ps with an SLVT buffer, 70.6 ps
+       with BUFx16f).
+     - High
+     - The ECO reads every register clock pin's slew on the extracted
+       parasitics and splits each leaf with a pin over 55 ps again, at the
+       widest gap between its pins along its longer side.
+     - Run 25A (sign-off failed ``clocks``); run 25: RESULT

@@ -474,7 +474,13 @@ the read pins for ``rclk``). A leaf whose ``clk`` registers lie on
 functional port paths and arrive more than 30 ps after the ``clk`` mean at
 SS, on the tree stage's estimate, is fed one level higher, since sign-off
 holds the port registers within 5% of the period of the mean (run 17 missed
-that by 2.8 ps on the coefficient port's registers).
+that by 2.8 ps on the coefficient port's registers). A leaf whose clock pins
+span more than 45 um is split at the median of its longer side, the far
+half driven by a copy of its buffer. Where a macro stands inside a leaf, a
+half can still reach round it, so the ECO splits again, at the widest gap
+between its pins, every leaf that reads over 55 ps of slew at a register
+clock pin on the extracted routed block (four leaves in run 25, against
+the limit of 60 ps at TT).
 
 5.1 Resets
 ----------
@@ -650,7 +656,8 @@ averaging channel. The channels are checked against the congestion map.
 The pin sides follow the neighbours of the block. West and east pins are on
 M4 and north and south pins on M5, which keeps M7 free. The sides, counts,
 spans and pitches of the abstract are listed below. The span is the range
-of pin centres along the edge.
+of pin centres along the edge, and the pitch is the span divided by the
+number of gaps between the edge's pins.
 
 =====  ==============================================  ====  ================  ==========
 Edge   Ports                                           Pins  Span (um)         Pitch (um)

@@ -3,7 +3,7 @@
 # Last setup repair on the routed block by threshold-voltage swaps only
 # ----------------------------------------------------------------------------
 # usage: make eco   (runs inside the ORFS environment, after the repaired
-#                    database has been extracted to 5_4_eco_after.spef;
+#                    database has been extracted to 5_4_eco_hold_after.spef;
 #                    flow/scripts/eco_vt_apply.py then makes the swaps)
 #
 # The repair of eco_repair.tcl is judged on estimated parasitics for the new
@@ -21,7 +21,7 @@
 # database with every wire kept. An empty file means no setup violation.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+load_design 5_4_eco_hold.odb 5_4_eco_hold.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -29,7 +29,7 @@ set_propagated_clock [all_clocks]
 source $::env(PRE_FINAL_REPORT_TCL)
 source $::env(FLOW_SCRIPTS)/eco_figures.tcl
 
-set spef [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
+set spef [file join $::env(RESULTS_DIR) 5_4_eco_hold_after.spef]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 # usage: openroad -no_splash -python -exit flow/scripts/eco_vt_apply.py RESULTS_DIR
 #
-# Reads 5_4_eco.odb and 5_4_eco_vt.swaps (one line per cell: name, old cell,
+# Reads 5_4_eco_hold.odb and 5_4_eco_vt.swaps (one line per cell: name, old cell,
 # new cell) from RESULTS_DIR and writes 5_4_eco_vt.odb and 5_4_eco_vt.sdc.
 # Each swap must name a cell that is the old cell now, and a new cell that
 # is the same cell in another flavor, with the same outline; every signal
@@ -41,10 +41,10 @@ def main():
     if len(sys.argv) != 2:
         fail("usage: eco_vt_apply.py RESULTS_DIR")
     results = sys.argv[1]
-    source = os.path.join(results, "5_4_eco.odb")
+    source = os.path.join(results, "5_4_eco_hold.odb")
     target = os.path.join(results, "5_4_eco_vt.odb")
     swaps_file = os.path.join(results, "5_4_eco_vt.swaps")
-    for path in (source, swaps_file, os.path.join(results, "5_4_eco.sdc")):
+    for path in (source, swaps_file, os.path.join(results, "5_4_eco_hold.sdc")):
         if not os.path.isfile(path):
             fail(f"missing {path}")
 
@@ -58,11 +58,11 @@ def main():
                 fail(f"{swaps_file} line {number} does not read: name old new")
             swaps.append(fields)
 
-    shutil.copyfile(os.path.join(results, "5_4_eco.sdc"),
+    shutil.copyfile(os.path.join(results, "5_4_eco_hold.sdc"),
                     os.path.join(results, "5_4_eco_vt.sdc"))
     if not swaps:
         shutil.copyfile(source, target)
-        print("eco_vt_apply: no swap; 5_4_eco.odb copied unchanged")
+        print("eco_vt_apply: no swap; 5_4_eco_hold.odb copied unchanged")
         return
 
     db = odb.dbDatabase.create()

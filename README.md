@@ -123,9 +123,12 @@ and 6, and the design review, section 4), and release 1.2 keeps them:
   port registers that arrives late is fed one level higher.
 - `axil_clk` is balanced after `clk`.
 - Hold is repaired once after global route with the kit's HB delay cells.
-- The ECO routes again only the nets of the cells that it adds or changes,
-  and repairs a setup miss left by that route with flavor swaps, which need
-  no route (run 19).
+- The ECO repairs on the extracted parasitics and routes the whole block
+  again along its global route, and repairs a setup miss left by that
+  route with flavor swaps, which need no route (runs 19 and 25). Release
+  1.1's ECO routed only the nets that it touched, which failed on release
+  1.2's layout (run 24). In release 1.2 the ECO also splits again a clock
+  leaf whose register clock pins read over 55 ps of slew (run 25).
 
 Release 1.0 (a2581be, run 13) stays reproducible as described under
 Releases.
@@ -202,12 +205,18 @@ Known weaknesses:
   once routed, so an SRAM input whose launching register has the longer
   clock wires loses about 13 to 17 ps of hold in the detailed route (runs
   17 and 19). The ECO repairs these on the extracted parasitics.
-- The ECO's route of the touched nets can stop with DRT-1231 on pins of
-  untouched flops. Its retries in the aborted database left 1,074
-  violations in run 24 (cause not established). It takes about 50
-  minutes even when it succeeds, since the router's passes still walk the
-  whole die, and the detailed route about
-  67 minutes against release 1.0's 55, for a cause not found.
+- The ECO routes the whole block again (83 minutes at 12 threads in run
+  25), because its route of the touched nets alone stopped with DRT-1231
+  on pins of untouched flops in run 24 and its retries in the aborted
+  database left 1,074 violations (cause not established). A release run
+  therefore takes about four hours. The flow's own detailed route takes
+  about 90 minutes (run 24) against release 1.0's 55, for a cause not
+  found.
+- The tree stage splits a wide clock leaf at the median of its pins, which
+  can leave a macro inside a half; the ECO then splits such a leaf again
+  once the routed block reads over 55 ps at a register clock pin (four
+  leaves in run 25). The tree stage's own split was not changed, so its
+  slew estimate (at most 42.5 ps in run 24) does not show these leaves.
 - The chains that the tree stage stitches again are checked only on the
   final database, by `make checks` and sign-off's equivalence. CI checks
   the placement stitch, which the tree stage replaces (design review,
@@ -243,7 +252,7 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model self-checks, then `signoff run --only lock,design,bench,coverage,mutants` on the RTL in rtl/, which is the RTL that the release ships, at the locked bars, the four-state run and its self-test, the flow through global placement, the placed-design checks and `signoff run --early` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, or hold is under 7 ps, it repairs slew, setup (5 ps margin) and hold (10 ps, with the kit's delay cells) with the extracted parasitics and routes again the nets of the added and changed cells, keeping every other wire (about 50 minutes); a setup miss left after that is repaired by flavor swaps, which need no route; `ECO_REPAIR=0` only reports (flow/scripts/eco_*) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, hold is under 7 ps or a register clock pin reads over 55 ps of slew, it splits such clock leaves again, repairs slew, setup (5 ps margin) and hold (10 ps, with the kit's delay cells) with the extracted parasitics and routes the whole block again along its global route (about 85 minutes; `ECO_FULL_ROUTE=0` routes only the touched nets); a setup miss left after that is repaired by flavor swaps, which need no route; `ECO_REPAIR=0` only reports (flow/scripts/eco_*) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
 | `make signoff` | The full flow to GDS (with `eco`), the hand-off views, a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
 | `make views` | The flow to the final database, then `make write-views`: hand-off views into build/views (Liberty SS and FF, each in a session of its own corner, LEF, hand-off SDC per mode, GDS, netlist, SPEF), the floorplan checks with the abstract's M7 shapes against the reservation, and the hand-off SDC read-back (tools/check_handoff_sdc.py). About 2.5 minutes on a final database |
