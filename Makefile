@@ -67,12 +67,12 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl
 	test -f $@
 
 # Round 2: extraction of the repaired and routed block, then hold repair
-# with a route of the touched nets (flow/scripts/eco_hold.tcl).
+# and a full route in a fresh session (flow/scripts/eco_hold.tcl).
 $(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_4_eco.odb flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl \
   flow/scripts/eco_figures.tcl
 	$(ORFS) ECO_DB=5_4_eco.odb ECO_SPEF=5_4_eco_after FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
-	$(ORFS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	$(ORFS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	test -f $@
 

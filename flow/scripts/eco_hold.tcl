@@ -14,9 +14,9 @@
 # This session reads the extracted parasitics of the routed result, repairs
 # hold (to ECO_HOLD_MARGIN, 10 ps) with the kit's delay cells where hold is
 # under ECO_HOLD_PASS (7 ps), places the new cells with every other cell
-# held, and routes the nets of the added and changed cells, keeping every
-# other wire. Should that route stop with DRT-1231, the whole block is
-# routed again along its global route. It writes 5_4_eco_hold.odb; a result
+# held, and routes the whole block again along its global route (with
+# ECO_FULL_ROUTE=0, only the nets of the added and changed cells; should
+# that route stop with DRT-1231, the whole block). It writes 5_4_eco_hold.odb; a result
 # with hold at or over the pass figure is copied unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -111,9 +111,24 @@ proc eco_unroute_net {net} {
   return 1
 }
 
+# With ECO_FULL_ROUTE=1 (the Makefile's default) every signal wire is
+# removed and the whole block is routed again along the global route, in
+# this fresh session. In runs/25 the route of the touched nets alone kept
+# 537 spacing violations between gated clock nets and the rails on M1 and
+# M2 from its first iterations on, stopped with DRT-1231 on the same two
+# scan pins as in runs/24, and a full route in the same session ended with
+# the same 537 violations, while the full route of the repair session,
+# the first route of its session, ended with none.
+set full_route [expr {![info exists ::env(ECO_FULL_ROUTE)] || $::env(ECO_FULL_ROUTE) ne "0"}]
 set unrouted 0
-dict for {name net} $touched {
-  incr unrouted [eco_unroute_net $net]
+if {$full_route} {
+  foreach net [$block getNets] {
+    incr unrouted [eco_unroute_net $net]
+  }
+} else {
+  dict for {name net} $touched {
+    incr unrouted [eco_unroute_net $net]
+  }
 }
 puts "eco_hold: $added cells added, $changed resized or moved, [dict size $touched] nets touched; wires of $unrouted routed signal nets removed"
 global_route -end_incremental
@@ -128,7 +143,6 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set full_route 0
 for {set attempt 1} {1} {incr attempt} {
   set start [clock seconds]
   if {![catch {log_cmd detailed_route {*}$route_args} message]} {
