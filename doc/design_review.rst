@@ -590,8 +590,8 @@ by a new test, are listed below. Each is fixed in release 1.2.
 7 Faults found in the layout of release 1.2
 ===========================================
 
-Two faults of the flow were found while release 1.2 was laid out. They are
-listed in the same form as section 4.
+Three faults of the flow were found while release 1.2 was laid out. They
+are listed in the same form as section 4.
 
 .. list-table::
    :header-rows: 1
@@ -611,11 +611,16 @@ listed in the same form as section 4.
        between gated clock nets and the rails on M1 and M2. The cause is
        not established.
      - High
-     - The ECO routes the whole block again along its global route after
-       its repair (``ECO_FULL_ROUTE=1``), and a route of the touched nets
-       alone, where chosen, goes over to the full route at its first
-       DRT-1231 stop instead of retrying.
-     - Run 24 (failed); run 25A: 0 violations after 83 minutes
+     - The ECO routes the whole block again along its global route, in a
+       fresh session, after each of its repairs (``ECO_FULL_ROUTE=1``). A
+       route of the touched nets alone, where chosen, goes over to a full
+       route at its first DRT-1231 stop, but in run 25 that full route, in
+       the session of the aborted one, ended with the same 537 violations
+       as the aborted route, so only a full route in a fresh session is
+       known to work. The same two scan pins stopped the route of the
+       touched nets in runs 24 and 25.
+     - Run 24 (failed); runs 25A and 25B: 0 violations after 83 and 78
+       minutes; run 25: see P3
    * - P2
      - The tree stage splits a leaf whose pins span more than 45 um at the
        median of its longer side. A half of a term accumulate leaf kept
@@ -628,4 +633,18 @@ listed in the same form as section 4.
      - The ECO reads every register clock pin's slew on the extracted
        parasitics and splits each leaf with a pin over 55 ps again, at the
        widest gap between its pins along its longer side.
-     - Run 25A (sign-off failed ``clocks``); run 25: RESULT
+     - Run 25A (sign-off failed ``clocks``); run 25: 49.4 ps at TT, the
+       check passed
+   * - P3
+     - The repair session splits the slow leaves and then repairs hold
+       with the parasitics extracted before the split loaded, in which the
+       split leaves most likely keep their old, longer wire (not traced).
+       Once routed, their
+       registers were clocked up to 15 ps earlier, and five scan links out
+       of them missed hold at FF by up to 11.9 ps.
+     - High
+     - A second round extracts the routed result of the repair and
+       repairs hold on it (``flow/scripts/eco_hold.tcl``), then routes the
+       whole block again in its own session.
+     - Run 25B (five misses); run 25: 45 delay cells, +9.0 ps at FF in
+       sign-off

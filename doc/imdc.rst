@@ -965,24 +965,67 @@ are under the plan's 4,400. The scan chains are walked again after the tree
 so that 5,376 of their 6,861 links between flops stay within one clock leaf,
 and none of those links has a hold buffer (runs 19 and 20).
 
+9.5 Counts of release 1.2
+-------------------------
+
+Release 1.2 adds 432 flops of the second bin ranges and the logic of the
+repairs (design review, section 6), and its ECO splits slow clock leaves
+and repairs hold once more on the routed result (section 5, design review
+section 7). The counts of run 25 by stage (``tools/cell_census.py`` on its
+build; the stages to the route are run 24's):
+
+===========================  =========  =========  =========  ======  ======  ======  ======
+Kind                         Synthesis  Floorplan  Placement  Clock   Global  Routed  Final
+                                                              tree    route
+===========================  =========  =========  =========  ======  ======  ======  ======
+Logic cells                     38,577     38,577     38,577  38,577  38,577  38,577  38,577
+Synthesis buffers                3,656      3,656          0       0       0       0       0
+Flip-flops                       7,314      7,314      7,314   7,314   7,314   7,314   7,314
+Clock gates                        113        113        113     113     113     113     113
+Tie cells                            2        270        262     262     262     262     262
+Clock buffers and inverters          0          0          0   1,355   1,355   1,355   1,355
+Port and repair buffers              0          0      2,494   2,514   2,552   2,552   2,564
+Hold buffers                         0          0          0       0   2,134   2,134   2,280
+Standard cells                  49,662     49,930     48,760  50,135  52,307  52,307  52,465
+===========================  =========  =========  =========  ======  ======  ======  ======
+
+The ECO adds 146 hold buffers in its two rounds (101 and 45), 8 slew
+buffers and the 4 buffers of the split leaves, which the census counts
+among the port and repair buffers, since it tells buffers apart by the
+names that the tree builder and the tree stage give them. The hold buffers of the final
+block by the path they delay::
+
+   Scan input (SI) of the next flop in a chain         741
+   SRAM inputs                                         332
+   Register data inputs, from input ports              354
+   Register data inputs, from axil_clk registers       683
+   Register data inputs, from clk registers            170
+   Other                                                 0
+   Total                                             2,280
+
+The block holds 52,465 standard cells against the target of about
+52,000 (+0.9%), 46,004 without buffers and ties.
+
 10 Measured figures
 ===================
 
 The figures of the release run of release 1.1 (run 20, a clean build from
 the RTL to sign-off) are listed below against the targets, with release
-1.0's (run 12). The release run of release 1.1.1 (run 21), which changes
-only the timing models, rebuilt the same layout with the same figures. The
-run table in runs/ gives the figures of every run.
+1.0's (run 12) and release 1.2's (run 25, run 24's build continued from its
+routed database). The release runs of releases 1.1.1 and 1.1.2 (runs 21
+and 22), which change only the timing models, rebuilt release 1.1's layout
+with the same figures. The run table in runs/ gives the figures of every
+run.
 
-======================================  ====================  ========================  ========================
-Quantity                                Target or estimate    Run 12 (release 1.0)      Run 20 (release 1.1)
-======================================  ====================  ========================  ========================
-Standard cells as placed                52,000                57,062                    50,291
-Cell area                               6,700 um²             7,878 um²                 7,440 um²
-Die                                     21,862 um² at most    187.424 x 116.640 um      187.424 x 116.640 um
-Block pair, one butterfly unit          5,700 cycles at most  5,512 cycles              5,512 cycles
-Setup WNS at SS                         0 ps or better        +8.8 ps                   +5.5 ps
-Hold WNS at SS and FF                   0 ps or better        +15.5 ps SS, +5.9 ps FF   +24.3 ps SS, +6.4 ps FF
-Static IR drop per rail                 Within 2%             1.27% (estimate)          1.27% (estimate)
-SLVT share of cells                     At most 28%           7.1%                      8.0%
-======================================  ====================  ========================  ========================
+======================================  ====================  ========================  ========================  ========================
+Quantity                                Target or estimate    Run 12 (release 1.0)      Run 20 (release 1.1)      Run 25 (release 1.2)
+======================================  ====================  ========================  ========================  ========================
+Standard cells as placed                52,000                57,062                    50,291                    52,465
+Cell area                               6,700 um²             7,878 um²                 7,440 um²                 7,768 um²
+Die                                     21,862 um² at most    187.424 x 116.640 um      187.424 x 116.640 um      187.424 x 116.640 um
+Block pair, one butterfly unit          5,700 cycles at most  5,512 cycles              5,512 cycles              5,512 cycles
+Setup WNS at SS                         0 ps or better        +8.8 ps                   +5.5 ps                   +3.7 ps
+Hold WNS at SS and FF                   0 ps or better        +15.5 ps SS, +5.9 ps FF   +24.3 ps SS, +6.4 ps FF   +15.7 ps SS, +9.0 ps FF
+Static IR drop per rail                 Within 2%             1.27% (estimate)          1.27% (estimate)          1.27% (estimate)
+SLVT share of cells                     At most 28%           7.1%                      8.0%                      7.6%
+======================================  ====================  ========================  ========================  ========================

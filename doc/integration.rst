@@ -7,12 +7,12 @@ Ilmenite-IMDC integration notes
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
 by the top level like a macro. These notes describe release 1.2, whose
-layout (release run 24) has no final database yet. The committed views and
-the figures below are those of release 1.1.2 (commit cdcc6a9, release run
-22) unless said otherwise. Release 1.2's RTL adds the FLAGS write, a second bin
-range per term and four repairs (interface specification, section 7), and
-its layout is new, built by the flow of release 1.1.2 (with one repair of
-its tree stage) in the outline fixed at RTL freeze. The ports, the pin order and sides, the outline, the supply
+layout and views come from run 25 (commit 7b95e64), and the
+figures below are that run's unless said otherwise. Release 1.2's RTL adds
+the FLAGS write, a second bin range per term and four repairs (interface
+specification, section 7), and its layout is new, built by the flow of
+release 1.1.2 with a repair of its tree stage and a new ECO (design
+review, section 7) in the outline fixed at RTL freeze. The ports, the pin order and sides, the outline, the supply
 straps and the M7 reservation are those of releases 1.0 to 1.1.2, so a
 top's floorplan stands. Every other view is new: a top built on release
 1.1.2 or earlier must read the new abstract, timing models and hand-off
@@ -73,7 +73,8 @@ early side. In OpenSTA a top reads ``read_liberty -corner slow
 imdc_SS.lib`` and then ``read_liberty -corner slow -min
 imdc_SS_early.lib``, and the same for the fast corner. Without ``-min``
 the file read last gives both sides. A top that reads the late model
-alone is optimistic for hold at every output, by up to 16.4 ps at FF. The
+alone is optimistic for hold at every output, by up to 16.4 ps at FF in
+release 1.1.2's models (not measured again for release 1.2). The
 two files of a pair differ only in their clock-to-output tables and input
 capacitances.
 A single Liberty arc cannot carry both the block's late and early
@@ -107,8 +108,9 @@ the top's timing of every port then equals the block's own sign-off timing.
   each constraint is moved by the difference that the block shows behind
   the driver at the sharpest clock edge of the grid. The move is largest
   on ``scan_in[7]``, whose net runs across the block (2.6 ps at SS,
-  2.2 ps at FF). Of the 784 constraints of each corner, 15 at SS and 9 at
-  FF move by more than 0.5 ps.
+  2.2 ps at FF in release 1.1.2's models, whose figures these are; not
+  measured again for release 1.2). Of the 784 constraints of each corner,
+  15 at SS and 9 at FF moved by more than 0.5 ps.
 * ``rst_n`` and ``axil_rst_n`` have a setup constraint only, for the
   bound of one period from the pin to the first synchronizer stage
   without the clock's insertion delay. The top times them with
@@ -121,7 +123,8 @@ the top's timing of every port then equals the block's own sign-off timing.
   and clock pin carries ``max_transition`` 80 ps and every output
   ``max_capacitance`` 92.16 fF, so the top's checks flag a use beyond
   them. Extrapolated past 80 ps, the hold constraints are optimistic (up
-  to 8.9 ps at FF with 150 ps clock and 200 ps data edges).
+  to 8.9 ps at FF with 150 ps clock and 200 ps data edges, in release
+  1.1.2's models).
 
 Each model pair is written in sessions of its own corner, because with
 both corners loaded the fast model takes the slow clock-to-output. The
@@ -140,32 +143,32 @@ constraints count it. Every setup and hold slack at every port is compared
 with the block's own sign-off timing of that port on the final database,
 and the check fails when one differs by more than 1 ps. The table below
 gives the largest difference, model minus block, over the 568 port checks
-of each corner in release run 22, and the same check on release 1.1.1's
-models, each read as both sides of the pair.
+of each corner in run 25 (release 1.2), and the same check on release
+1.1.1's models, each read as both sides of the pair.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - Port checks
-     - SS, release 1.1.2
-     - FF, release 1.1.2
+     - SS, release 1.2
+     - FF, release 1.2
      - SS and FF, release 1.1.1
    * - Input setup
-     - +0.21 ps
-     - +0.11 ps
+     - +0.22 ps
+     - +0.12 ps
      - +27.0 and +15.0 ps (``s_axil_bready``)
    * - Input hold
-     - -0.33 ps
-     - -0.24 ps
+     - -0.36 ps
+     - -0.25 ps
      - +25.5 and +14.8 ps (``s_axil_bready``)
    * - Output setup
-     - -0.33 ps
+     - -0.36 ps
      - -0.25 ps
      - +6.9 and +3.3 ps (``coef_data[28]``)
    * - Output hold
-     - +0.21 ps
-     - +0.11 ps
+     - +0.22 ps
+     - +0.13 ps
      - +26.3 and +13.9 ps (``scan_out[6]``)
    * - Reset pins, setup
      - 0.00 ps
@@ -256,7 +259,7 @@ functional mode ``scan_en`` must be held low.
 
 The mean clock arrival at the block's registers, from the clock pins, is
 given below from the sign-off run, whose constraints drive each clock pin
-with a BUFx4 (in an OpenSTA session on run 20's database, that driver puts
+with a BUFx4 (in an OpenSTA session on run 20's database, that driver put
 4.7 ps of delay at the ``clk`` pin at SS). The Liberty models contain these
 insertion delays in their arcs, so the top's tree should reach the block's
 clock pins about this much earlier than its own registers to keep the
@@ -270,36 +273,39 @@ boundary paths balanced.
      - ``clk``
      - ``axil_clk``
    * - SS
-     - 299 ps
-     - 318 ps
+     - 281 ps
+     - 292 ps
    * - TT
-     - 226 ps
-     - 233 ps
+     - 210 ps
+     - 214 ps
    * - FF
-     - 186 ps
-     - 185 ps
+     - 171 ps
+     - 170 ps
 
-In release 1.0 the arrivals were 303, 228 and 187 ps for ``clk`` and 300,
-220 and 174 ps for ``axil_clk``: release 1.1 launches ``axil_clk`` after
-``clk`` where setup allows (block specification, section 5).
+In release 1.1.2 they were 299, 226 and 186 ps for ``clk`` and 318, 233
+and 185 ps for ``axil_clk``, and in release 1.0 303, 228 and 187 ps and
+300, 220 and 174 ps: release 1.1 launches ``axil_clk`` after ``clk`` where
+setup allows (block specification, section 5).
 
 2.1 Hold margin
 ---------------
 
-Hold inside the block measures +6.4 ps past the 8 ps hold uncertainty at
-FF, +15.0 ps at TT and +24.3 ps at SS in the sign-off run. The worst
-endpoint at every corner is the register that samples the ``ref_tdata[49]``
-input, ``u_capture.ref_write_data[49]``, timed with the input's minimum
-external delay of 0 ps against the mean clock arrival (section 5). A top
-that drives ``ref_tdata`` with less delay than that, counted from the
-block's clock pin, must add it. Release 1.0's worst endpoint at FF was an
-SRAM data input at +5.9 ps.
+Hold inside the block measures +9.0 ps past the 8 ps hold uncertainty at
+FF, +15.5 ps at TT and +15.7 ps at SS in the sign-off run of run 25. The
+worst endpoints are scan inputs of term accumulate registers at FF and SS
+(``g_field[2].g_term[3].value[8]`` at FF, from
+``g_field[2].g_term[0].value[8]``) and a scan input of the control's
+update count at TT. In release 1.1.2 the worst endpoint at every corner was the register that
+samples the ``ref_tdata[49]`` input, at +6.4 ps at FF, and in release 1.0
+an SRAM data input at +5.9 ps.
 
 The flow repairs hold to 10 ps past the uncertainty after global routing,
 and again to 10 ps in the ECO on the extracted routed block, which repairs
-whenever hold after the route is under 7 ps. The route of the nets that
-the ECO touched left +9.7 ps on the flow's figures, and sign-off read
-+6.4 ps (run 19). The top times the block through its Liberty views, so
+whenever hold after the route is under 7 ps, and once more on the
+extracted result of the ECO's own route. In run 25 the ECO's first route
+left -11.9 ps on the flow's figures (the split clock leaves), its hold
+round repaired that to +9.0 ps, and sign-off read +9.0 ps. The top times
+the block through its Liberty views, so
 the block's internal register paths are not timed again at the top. The
 hold checks at the block's input pins are part of the views.
 
@@ -347,7 +353,7 @@ The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, to which the
 top connects its grid. The block's static IR drop, from its M9 pins to the
 cells and macros, must stay within 2% per rail, with 3 mW per
 fakeregfile_128x64, 5 mW per fakeram_256x128 and the cell power of the
-workload run. The sign-off run measured 1.25% on VDD and 1.27% on VSS, an
+workload run. The sign-off run measured 1.26% on VDD and 1.27% on VSS, an
 estimate because the macro powers are the specification's figures and the
 SRAM views are typical only. In the chip the drops of the levels add, so
 the top must keep its own drop to the block's M9 pins within what remains

@@ -12,67 +12,69 @@ complex coefficients, which leave on a valid/ready port. Control and status
 are on AXI4-Lite. The block is hardened flat on ASAP7 at 1.0 GHz as the
 level `imdc`, with six SRAM macros.
 
-![Routed imdc](runs/routed_19.png)
+![Routed imdc](runs/routed_25.png)
 
-The routed block of run 19, which the release runs of releases 1.1, 1.1.1
-and 1.1.2 (runs 20, 21 and 22) rebuilt: reference banks in the north-west corner, observation banks in
-the south-west corner, the averaging banks in the east half.
+The routed block of run 25, release 1.2: reference banks in the north-west
+corner, observation banks in the south-west corner, the averaging banks in
+the east half.
 
 ## Targets and results
 
-The layout figures below are those of release 1.1.2, the last signed-off
-release, whose RTL lacks release 1.2's function and repairs (Status). Each
-comes from run 21 (runs/21_release_run.rst) unless another run is named. Run 21 is `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 9accb75: RTL to GDS with the ECO, the hand-off views,
-the sign-off command in both modes at SS, TT and FF, and the project's own
-checks, in 164 minutes at 12 threads. Its figures equal those of
-run 20, the release run of release 1.1, and of run 19, the routed run that
-gave the committed layout. Run 22, the release run of release 1.1.2 from a
-clean checkout of commit cdcc6a9, rebuilt the same final DEF and gave the
-same figures (runs/22_release_run.rst).
+The layout figures below are those of release 1.2 from run 25
+(runs/25_release_1_2.rst) unless another run is named. Run 25 continued the
+build of run 24, `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a
+clean clone of commit e0f9e6d, from its routed database: between that
+commit and the release no file that the flow reads before the ECO changed.
+The ECO, the final stage and the views were made by `make views` at 12
+threads, and the sign-off command (both modes at SS, TT and FF, with
+`--record`) and `make checks` ran on that build at commit 7b95e64.
+No clean clone of release 1.2 has been built from the RTL to sign-off in
+one run (Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +5.5 ps | 21 |
-| Hold, SS and FF | >= 0 | +6.4 ps at FF, +24.3 ps at SS, +15.0 ps at TT | 21 |
-| Data pin slew | at most 0.32 ns | 0.256 ns at SS | 21 |
-| Clock slew at registers (TT) | at most 60 ps | 49.9 ps | 21 |
-| Block pair, one butterfly unit | at most 5,700 cycles | 5,512 cycles | 21 (testbench workload) |
-| Die area, outline frozen at RTL freeze | at most 21,862 um2 | 187.424 x 116.640 um = 21,861.1 um2 | 21 |
-| Standard cells as placed | about 52,000 | 50,291 routed (44,129 without buffers and ties) | 21 |
-| Outline | 1.6:1 at 53% | core 1.630:1, 53.06% at the floorplan | 05 |
-| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 21 |
-| SLVT share | at most 28% of cells | 8.0% | 21 |
-| Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 judged DRC markers, 0 opens and shorts | 21 |
-| Static IR drop | within 2% per rail | 1.25% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 21 |
-| Power on the workload | | 67.17 mW (estimate, as above) | 21 |
-| Testbench, coverage, mutants, release 1.2 RTL | pass, 90%, 26 of 30 and 14 of 20 | pass (16 runs), 100% lines and branches, 29 of 30 and 18 of 20 (survivors' reasons in tb/plan.rst) | `make test` at f29bfa3 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +3.7 ps | 25 |
+| Hold, SS and FF | >= 0 | +9.0 ps at FF, +15.7 ps at SS, +15.5 ps at TT | 25 |
+| Data pin slew | at most 0.32 ns | 0.255 ns at SS | 25 |
+| Clock slew at registers (TT) | at most 60 ps | 49.4 ps | 25 |
+| Block pair, one butterfly unit | at most 5,700 cycles | 5,512 cycles | 25 (testbench workload) |
+| Die area, outline frozen at RTL freeze | at most 21,862 um2 | 187.424 x 116.640 um = 21,861.1 um2 | 25 |
+| Standard cells as placed | about 52,000 | 52,465 routed (46,004 without buffers and ties) | 25 |
+| Outline | 1.6:1 at 53% | core 1.630:1; 53.06% at the floorplan for the frozen RTL (run 05), 54.57% for release 1.2's | 05, 24 |
+| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 25 |
+| SLVT share | at most 28% of cells | 7.6% (3,973 of 52,465 cells) | 25 |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 judged DRC markers, 0 opens and shorts | 24, 25 |
+| Static IR drop | within 2% per rail | 1.26% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 25 |
+| Power on the workload | | 67.21 mW (estimate, as above) | 25 |
+| Testbench, coverage, mutants, release 1.2 RTL | pass, 90%, 26 of 30 and 14 of 20 | pass (16 runs), 100% lines and branches, 29 of 30 and 18 of 20 (survivors' reasons in tb/plan.rst) | 25; `make test` at 378f997 |
 
 Release 1.1 recovers hold buffers, area and power with the RTL unchanged.
-Its own targets, against release 1.0, are listed below. Release 1.1.1 has
-the same layout and figures (run 21).
+Its own targets, against release 1.0, are listed below with release 1.2's
+figures, whose RTL adds function (the power and cell area bounds stay
+goals of the sign-off run). Release 1.1.1 has the same layout and figures
+as release 1.1 (run 21).
 
-| Figure | Release 1.0 (run 13) | Release 1.1 (run 20) | Target |
-|---|---|---|---|
-| Hold buffers | 8,920 | 2,148 | at most 4,400 |
-| Standard cells | 57,062 | 50,291 | at most 52,600 |
-| Cell area | 7,878.3 um2 | 7,440.2 um2 | under 7,878 um2 |
-| Power (estimate) | 67.53 mW | 67.17 mW | under 67.5 mW |
-| Hold at FF | +5.9 ps | +6.4 ps | at least +5.9 ps |
-| Setup at SS | +8.8 ps | +5.5 ps | at least 0 |
-| Every check | SIGNOFF PASS | SIGNOFF PASS | PASS |
+| Figure | Release 1.0 (run 13) | Release 1.1 (run 20) | Release 1.2 (run 25) | Target |
+|---|---|---|---|---|
+| Hold buffers | 8,920 | 2,148 | 2,280 | at most 4,400 |
+| Standard cells | 57,062 | 50,291 | 52,465 | at most 52,600 |
+| Cell area | 7,878.3 um2 | 7,440.2 um2 | 7,767.6 um2 | under 7,878 um2 |
+| Power (estimate) | 67.53 mW | 67.17 mW | 67.21 mW | under 67.5 mW |
+| Hold at FF | +5.9 ps | +6.4 ps | +9.0 ps | at least +5.9 ps |
+| Setup at SS | +8.8 ps | +5.5 ps | +3.7 ps | at least 0 |
+| Every check | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | PASS |
 
-Setup and hold at every corner and mode of run 21 are listed below with
+Setup and hold at every corner and mode of run 25 are listed below with
 the worst path of each. The shift mode runs both clocks at 10 ns.
 
 | Mode | Corner | Setup (ps) | Worst setup path | Hold (ps) | Worst hold path |
 |---|---|---|---|---|---|
-| func | SS | +5.5 | u_newton.term[1] to the clock gate of the divider's remainder | +24.3 | ref_tdata[49] to u_capture.ref_write_data[49] |
-| func | TT | +251.0 | u_newton.term[1] to g_coefficient[0].imaginary_part[9] | +15.0 | as at SS |
-| func | FF | +334.6 | coef_ready to the coefficient data clock gate | +6.4 | as at SS |
-| shift | SS | +5,553.6 | register file read_address[0] to scan_out[7] | +24.3 | as in func |
-| shift | TT | +5,668.5 | as at SS | +15.0 | as in func |
-| shift | FF | +5,737.8 | as at SS | +6.4 | as in func |
+| func | SS | +3.7 | u_spectral.u_term_accumulate.addend[100]/QN to u_spectral.u_term_accumulate.g_field[3].g_term[7].value[41]/D | +15.7 | u_spectral.u_average.write_data[116]/QN to u_spectral.u_term_accumulate.g_field[2].g_term[0].value[16]/SI |
+| func | TT | +251.0 | u_newton.term[0]/QN to u_newton.g_coefficient[4].real_part[5]/D | +15.5 | u_transform.u_bin_reader.bin_index[0]/QN to u_control.update_count[20]/SI |
+| func | FF | +328.2 | coef_ready to u_coef_port.u_data_gate.u_icg/ENA | +9.0 | u_spectral.u_term_accumulate.g_field[2].g_term[0].value[8]/QN to u_spectral.u_term_accumulate.g_field[2].g_term[3].value[8]/SI |
+| shift | SS | +5,609.6 | scan_in[6] to u_regfile.cfg_delay[4]/SI | +15.7 | u_spectral.u_average.write_data[116]/QN to u_spectral.u_term_accumulate.g_field[2].g_term[0].value[16]/SI |
+| shift | TT | +5,707.3 | scan_in[6] to u_regfile.cfg_delay[4]/SI | +15.5 | u_transform.u_bin_reader.bin_index[0]/QN to u_control.update_count[20]/SI |
+| shift | FF | +5,765.8 | scan_in[6] to u_regfile.cfg_delay[4]/SI | +9.0 | u_spectral.u_term_accumulate.g_field[2].g_term[0].value[8]/QN to u_spectral.u_term_accumulate.g_field[2].g_term[3].value[8]/SI |
 
 Not checked: timing with the SRAMs' own slow and fast views (the platform
 ships a typical view only, so every SRAM path is an estimate with a 10%
@@ -84,16 +86,19 @@ hardened sub-block, and no fault is planted.
 
 ## Status
 
-**Release 1.1.2 is the last signed-off release (run 22, commit cdcc6a9),
-and the committed views are still its views. Release 1.2 is not signed
-off.** Its RTL, specification and testbench are complete on main, and CI
-(`make test`) passes on them. Its layout, run 24 (`make signoff
-SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone of commit e0f9e6d),
-routed with no violation, but the ECO's route of the nets that its repair
-touched stopped twice with DRT-1231 and ended with 1,074 violations, most
-of them clock wires against the rails (runs/24_release_1_2.rst). Release
-1.2 therefore has no final database, views or sign-off run yet. Until they land, `signoff run` on a build of this
-commit fails `rebuilt`, because the committed views are release 1.1.2's.
+**Release 1.2 is signed off: SIGNOFF PASS in run 25 at commit
+7b95e64, whose views are the committed ones.** Its layout
+is run 24's build (`make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a
+clean clone of commit e0f9e6d) up to the detailed route, where run 24's
+ECO failed, continued from its routed database by `make views` with the
+ECO of this commit: a repair session that splits slow clock leaves again
+and routes the whole block, a hold round on the extracted result that
+routes the whole block again in its own session, and flavor swaps (runs/24_release_1_2.rst,
+runs/25_release_1_2.rst). No file that the flow reads before the ECO
+changed between e0f9e6d and this commit, but release 1.2 has had no run
+from a clean clone through to sign-off in one `make signoff`; such a run
+takes about five hours at 12 threads and was not made. Release 1.1.2 (run
+22, commit cdcc6a9) is the previous signed-off release.
 
 Release 1.2 carries the FLAGS write (interface specification, section
 4.5), a second bin range for every IMD term (RANGE2_t, block
@@ -128,7 +133,9 @@ and 6, and the design review, section 4), and release 1.2 keeps them:
   route with flavor swaps, which need no route (runs 19 and 25). Release
   1.1's ECO routed only the nets that it touched, which failed on release
   1.2's layout (run 24). In release 1.2 the ECO also splits again a clock
-  leaf whose register clock pins read over 55 ps of slew (run 25).
+  leaf whose register clock pins read over 55 ps of slew, and repairs hold
+  once more on its routed result, routing the whole block a second time
+  (run 25).
 
 Release 1.0 (a2581be, run 13) stays reproducible as described under
 Releases.
@@ -153,19 +160,21 @@ The design is flat, so no flat-timing script is needed.
 | 1.1 | a482d0f | run 20, SIGNOFF PASS | Scan chains walked again after the tree by clock leaf and derated hold figure, SRAM clock pins timed to their launch registers, a shared first clock buffer, late port register leaves fed higher, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells, an ECO that routes only the touched nets and ends with flavor swaps. 2,148 hold buffers, 50,291 cells, 7,440.2 um2, 67.17 mW |
 | 1.1.1 | 9accb75 | run 21, SIGNOFF PASS | Timing models written with ideal input drive, so the top counts its own driver once; the view script stops on any input with a transition. Layout, abstract and hand-off SDCs as 1.1 |
 | 1.1.2 | cdcc6a9 | run 22, SIGNOFF PASS | Timing models from the block's own port timing with its derates, tables of both pins' transitions, late and early models per corner, checked port by port against the block (within 0.33 ps); hand-off SDCs in a fixed order at any thread count; abstract with SYMMETRY X Y. Layout as 1.1 |
-| 1.2 | main, not released | run 24, stopped in the ECO route | FLAGS write-one-to-clear, second bin range RANGE2_t per term, a write at the start of a core reset held, streams kept in step and markers paired, no command from a reset of one domain (design review, section 6); new layout in the frozen outline |
+| 1.2 | 7b95e64 | run 25, SIGNOFF PASS (run 24's build continued from its routed database) | FLAGS write-one-to-clear, second bin range RANGE2_t per term, a write at the start of a core reset held, streams kept in step and markers paired, no command from a reset of one domain (design review, section 6); new layout in the frozen outline; the ECO routes the whole block, splits slow clock leaves again and repairs hold on its routed result (design review, section 7). 2,280 hold buffers, 52,465 cells, 7,767.6 um2, 67.21 mW |
 
 To rebuild a release, check out its commit and run `make signoff` with
-`build/` empty (NUM_CORES=12). Release 1.2 is built the same way from
-main; its layout takes about three and a half hours at 12 threads. Release 1.1.2 (commit cdcc6a9) took three
+`build/` empty (NUM_CORES=12). Release 1.2 (commit 7b95e64) is built the
+same way; its flow to the final database takes about four and a half
+hours at 12 threads (run 24 to the route, run 25 for the ECO), and it has
+not been rebuilt in one run. Release 1.1.2 (commit cdcc6a9) took three
 hours and 33 minutes with the machine shared for part of it; its release
 run is run 22 (runs/22_release_run.rst). Release 1.1.1 (commit 9accb75)
 takes about two hours and 45 minutes; its release run is run 21 (runs/21_release_run.rst). Release
 1.1 (commit a482d0f) takes about three hours and ten minutes; its release
 run is run 20 (runs/20_release_run.rst). Release 1.0
 (commit a2581be) takes about two hours; its release run is run 13
-(runs/13_release_run.rst). Each release run is `make signoff` from a clean
-checkout of its commit, which gave SIGNOFF PASS with the views rebuilt and
+(runs/13_release_run.rst). The release runs of releases 1.0 to 1.1.2 are `make signoff` from a clean
+checkout of the release's commit, each of which gave SIGNOFF PASS with the views rebuilt and
 equal to the committed ones, and every project check passed. The release
 provides the views below, described in the integration notes
 (doc/integration.rst). `make views` builds all of them from the final
@@ -191,25 +200,28 @@ hold slack with the block's own timing (`tools/check_models.py`, within
 
 Known weaknesses:
 
-- 1,080 scan links join flops under different clock gates (or one of
-  them gated), and 750 of
-  them carry hold buffers (818 scan hold buffers in all). The walk takes a
+- In release 1.1's layout (run 19) 1,080 scan links joined flops under
+  different clock gates (or one of them gated), and 750 of them carried
+  hold buffers (818 scan hold buffers in all); release 1.2's links were not
+  counted so. The walk takes a
   flop of another leaf where no flop of the same leaf lies within 10 um;
   taking every leaf whole meets the rule but triples the scan wire and
   slowed the detailed route about threefold (runs 15, 16 and 19).
-- Power is 67.17 mW against the target of under 67.5 mW, 0.5% below
-  release 1.0; 49.7 mW of it is the SRAMs' specified power.
-- Setup at SS is +5.5 ps, less than release 1.0's +8.8 ps; the worst path
-  runs into the clock gate of the divider's remainder.
+- Power is 67.21 mW against the sign-off goal of 67.4 mW, set
+  for release 1.1 below release 1.0's 67.53 mW; 49.7 mW of it is the
+  SRAMs' specified power.
+- Setup at SS is +3.7 ps, less than release 1.1's +5.5 ps; the
+  worst path runs into the divider's remainder. The flavor swaps of the
+  ECO's last round make it: the routed result read -23.8 ps before them.
 - The global route estimate gives clock wires more delay than they have
   once routed, so an SRAM input whose launching register has the longer
   clock wires loses about 13 to 17 ps of hold in the detailed route (runs
   17 and 19). The ECO repairs these on the extracted parasitics.
-- The ECO routes the whole block again (83 minutes at 12 threads in run
-  25), because its route of the touched nets alone stopped with DRT-1231
+- The ECO routes the whole block again twice (78 and 64 minutes at 12
+  threads in run 25), because its route of the touched nets alone stopped with DRT-1231
   on pins of untouched flops in run 24 and its retries in the aborted
   database left 1,074 violations (cause not established). A release run
-  therefore takes about four hours. The flow's own detailed route takes
+  therefore takes about five hours. The flow's own detailed route takes
   about 90 minutes (run 24) against release 1.0's 55, for a cause not
   found.
 - The tree stage splits a wide clock leaf at the median of its pins, which
@@ -217,6 +229,18 @@ Known weaknesses:
   once the routed block reads over 55 ps at a register clock pin (four
   leaves in run 25). The tree stage's own split was not changed, so its
   slew estimate (at most 42.5 ps in run 24) does not show these leaves.
+- Release 1.2's layout was not built from a clean clone in one run: run
+  25 continued run 24's build from its routed database with a later ECO.
+  The inputs of every stage before the ECO are unchanged, and runs repeat
+  exactly at 12 threads (runs 20 to 22), but this was not shown for
+  release 1.2.
+- The ECO's repair round times the split clock leaves on their parasitics
+  from before the split, so the hold misses that the split causes are
+  repaired only in the second round, which routes the whole block again:
+  the ECO takes about three hours at 12 threads. Its fallback from a
+  route of the touched nets to a full route in the same session kept the
+  537 violations of the aborted route in run 25, so only a full route in a
+  fresh session is known to work.
 - The chains that the tree stage stitches again are checked only on the
   final database, by `make checks` and sign-off's equivalence. CI checks
   the placement stitch, which the tree stage replaces (design review,
@@ -236,7 +260,7 @@ Known weaknesses:
   chosen at SS. At FF they give the `clk` inputs 4.7 ps more hold and the
   outputs 7.8 ps more setup than the sign-off run (design review, finding
   C15).
-- Hold at FF is +6.4 ps, below the 10 ps to which the flow repairs it
+- Hold at FF is +9.0 ps, below the 10 ps to which the flow repairs it
   (integration notes, section 2.1).
 - In shift mode a plain OpenSTA session with the kit's clock-gate Liberty
   leaves the registers behind clock gates unclocked (integration notes,
@@ -252,7 +276,7 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model self-checks, then `signoff run --only lock,design,bench,coverage,mutants` on the RTL in rtl/, which is the RTL that the release ships, at the locked bars, the four-state run and its self-test, the flow through global placement, the placed-design checks and `signoff run --early` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, hold is under 7 ps or a register clock pin reads over 55 ps of slew, it splits such clock leaves again, repairs slew, setup (5 ps margin) and hold (10 ps, with the kit's delay cells) with the extracted parasitics and routes the whole block again along its global route (about 85 minutes; `ECO_FULL_ROUTE=0` routes only the touched nets); a setup miss left after that is repaired by flavor swaps, which need no route; `ECO_REPAIR=0` only reports (flow/scripts/eco_*) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, hold is under 7 ps or a register clock pin reads over 55 ps of slew, it splits such clock leaves again, repairs slew, setup (5 ps margin) and hold (10 ps, with the kit's delay cells) with the extracted parasitics and routes the whole block again along its global route (`ECO_FULL_ROUTE=0` routes only the touched nets); then it extracts that result, repairs hold on it and routes the whole block again in a session of its own (the ECO takes about two and a half hours at 12 threads); a setup miss left after that is repaired by flavor swaps, which need no route; `ECO_REPAIR=0` only reports (flow/scripts/eco_*) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
 | `make signoff` | The full flow to GDS (with `eco`), the hand-off views, a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
 | `make views` | The flow to the final database, then `make write-views`: hand-off views into build/views (Liberty SS and FF, each in a session of its own corner, LEF, hand-off SDC per mode, GDS, netlist, SPEF), the floorplan checks with the abstract's M7 shapes against the reservation, and the hand-off SDC read-back (tools/check_handoff_sdc.py). About 2.5 minutes on a final database |
