@@ -109,7 +109,7 @@ capture pairs the markers of one block (E2, E5, E6), and a reset of either
 domain alone, or both resets ending together, issues no command (E3, E7).
 Each repair has a testbench run that fails on the RTL before it
 (runs/24_release_1_2.rst). The block is laid out anew from this RTL in the
-outline fixed at RTL freeze, with the flow of release 1.1.2. The FLAGS
+outline fixed at RTL freeze, with the flow of release 1.1.2, a repair of its tree stage and a new ECO (design review, section 7). The FLAGS
 write was first made as an ECO on release 1.1.2's layout (run 23); its
 patches and scripts stay in eco/, with signoff/imdc_eco1.toml, as they ran
 at commit 347fc31 (`make eco-signoff` there), and neither the build nor CI
