@@ -176,12 +176,15 @@ A block is 256 beats (512 samples), and its first beat carries the marker
 captures, ``tready`` is high on each stream until that stream's block is
 complete, apart from the holds given below. Beats with ``tuser`` = 0 are
 accepted and dropped until a beat with ``tuser`` = 1 arrives, which is beat
-0 of the block, and beats 1 to 255 follow. The marker of beats 1 to 255 is
-ignored. After beat 254, ``tready`` is low in every second cycle until beat
-255 is accepted, because a beat taken at the coming edge is seen a cycle
-late. After beat 255 the stream's ``tready`` stays low until the next
-capture, so a stream that finishes first waits for the other. PAIR_COUNT
-increments when both streams are complete.
+0 of the block, and beats 1 to 255 follow. Once a stream takes its block,
+the marker of beats 1 to 255 is ignored. A stream that drops beats before
+its marker cannot tell a marker on beats 1 to 255 from a block's own and
+takes it as beat 0, so the front end must not send one (section 2.3). After
+beat 254, ``tready`` is low in every second cycle until beat 255 is
+accepted, because a beat taken at the coming edge is seen a cycle late.
+After beat 255 the stream's ``tready`` stays low until the next capture, so
+a stream that finishes first waits for the other. PAIR_COUNT increments
+when both streams are complete.
 
 The two markers of a capture are paired to one block. While both streams
 drop beats before their markers they are kept in step as in the settle wait
@@ -211,9 +214,10 @@ both ``tready`` are low.
 -------------------------
 
 The front end must send both streams with the same block structure, a
-marker every 256 beats, and the markers on corresponding beats, that is on
-beats whose samples belong to the same instant apart from a fractional
-delay, which DELAY compensates (section 4.2).
+marker on beat 0 of every block and on no other beat, and the markers on
+corresponding beats, that is on beats whose samples belong to the same
+instant apart from a fractional delay, which DELAY compensates (section
+4.2).
 
 When a capture starts, the next beats of the two streams must lie fewer
 than 32 beats apart in that block structure. In normal operation the engine
@@ -657,7 +661,9 @@ given below.
        next enable starts a new average, whose capture pairs the markers of
        one block (section 2.3).
    * - Marker on beats 1 to 255 of a block, or during the settle wait
-     - Ignored, or dropped with the beat.
+     - Ignored while a stream takes its block, or dropped with the beat in
+       the settle wait. A stream that hunts takes it as beat 0, so the
+       front end must not send one (section 2.3).
    * - Marker on one stream while the other stream's marker is not among
        its next 32 beats
      - The first stream's beats are dropped and it hunts for its next
