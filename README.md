@@ -62,7 +62,7 @@ as release 1.1 (run 21).
 | Power (estimate) | 67.53 mW | 67.17 mW | 67.21 mW | under 67.5 mW |
 | Hold at FF | +5.9 ps | +6.4 ps | +9.0 ps | at least +5.9 ps |
 | Setup at SS | +8.8 ps | +5.5 ps | +3.7 ps | at least 0 |
-| Every check | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | PASS |
+| Every check | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS on a continued build, not a release run (Status) | PASS |
 
 Setup and hold at every corner and mode of run 25 are listed below with
 the worst path of each. The shift mode runs both clocks at 10 ns.
@@ -86,8 +86,11 @@ hardened sub-block, and no fault is planted.
 
 ## Status
 
-**Release 1.2 is signed off: SIGNOFF PASS in run 25 at commit
-7b95e64, whose views are the committed ones.** Its layout
+**Release 1.2 is not signed off.** The requirements sign a design off
+when one `make signoff` from a clean checkout gives SIGNOFF PASS and the
+project's checks pass, and release 1.2 has had no such run. Run 25 gave
+SIGNOFF PASS, and `make checks` passed, at commit 7b95e64, whose views are
+the committed ones, on a build that was not one such run: its layout
 is run 24's build (`make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a
 clean clone of commit e0f9e6d) up to the detailed route, where run 24's
 ECO failed, continued from its routed database by `make views` with the
@@ -95,10 +98,9 @@ ECO of this commit: a repair session that splits slow clock leaves again
 and routes the whole block, a hold round on the extracted result that
 routes the whole block again in its own session, and flavor swaps (runs/24_release_1_2.rst,
 runs/25_release_1_2.rst). No file that the flow reads before the ECO
-changed between e0f9e6d and this commit, but release 1.2 has had no run
-from a clean clone through to sign-off in one `make signoff`; such a run
-takes about five hours at 12 threads and was not made. Release 1.1.2 (run
-22, commit cdcc6a9) is the previous signed-off release.
+changed between e0f9e6d and this commit. signoff/pending is empty, since
+no check of run 25 failed. Release 1.1.2 (run 22, commit cdcc6a9) is the
+last signed-off release.
 
 Release 1.2 carries the FLAGS write (interface specification, section
 4.5), a second bin range for every IMD term (RANGE2_t, block
@@ -160,7 +162,7 @@ The design is flat, so no flat-timing script is needed.
 | 1.1 | a482d0f | run 20, SIGNOFF PASS | Scan chains walked again after the tree by clock leaf and derated hold figure, SRAM clock pins timed to their launch registers, a shared first clock buffer, late port register leaves fed higher, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells, an ECO that routes only the touched nets and ends with flavor swaps. 2,148 hold buffers, 50,291 cells, 7,440.2 um2, 67.17 mW |
 | 1.1.1 | 9accb75 | run 21, SIGNOFF PASS | Timing models written with ideal input drive, so the top counts its own driver once; the view script stops on any input with a transition. Layout, abstract and hand-off SDCs as 1.1 |
 | 1.1.2 | cdcc6a9 | run 22, SIGNOFF PASS | Timing models from the block's own port timing with its derates, tables of both pins' transitions, late and early models per corner, checked port by port against the block (within 0.33 ps); hand-off SDCs in a fixed order at any thread count; abstract with SYMMETRY X Y. Layout as 1.1 |
-| 1.2 | 7b95e64 | run 25, SIGNOFF PASS (run 24's build continued from its routed database) | FLAGS write-one-to-clear, second bin range RANGE2_t per term, a write at the start of a core reset held, streams kept in step and markers paired, no command from a reset of one domain (design review, section 6); new layout in the frozen outline; the ECO routes the whole block, splits slow clock leaves again and repairs hold on its routed result (design review, section 7). 2,280 hold buffers, 52,465 cells, 7,767.6 um2, 67.21 mW |
+| 1.2 | 7b95e64 | none: not signed off (run 25, SIGNOFF PASS on run 24's build continued from its routed database, is not a release run) | FLAGS write-one-to-clear, second bin range RANGE2_t per term, a write at the start of a core reset held, streams kept in step and markers paired, no command from a reset of one domain (design review, section 6); new layout in the frozen outline; the ECO routes the whole block, splits slow clock leaves again and repairs hold on its routed result (design review, section 7). 2,280 hold buffers, 52,465 cells, 7,767.6 um2, 67.21 mW |
 
 To rebuild a release, check out its commit and run `make signoff` with
 `build/` empty (NUM_CORES=12). Release 1.2 (commit 7b95e64) is built the
