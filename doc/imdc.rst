@@ -972,7 +972,8 @@ Release 1.2 adds 432 flops of the second bin ranges and the logic of the
 repairs (design review, section 6), and its ECO splits slow clock leaves
 and repairs hold once more on the routed result (section 5, design review
 section 7). The counts of run 25 by stage (``tools/cell_census.py`` on its
-build; the stages to the route are run 24's):
+build; the stages to the route are run 24's). Release run 26 rebuilt the
+same databases up to the tree byte for byte, and the same final netlist:
 
 ===========================  =========  =========  =========  ======  ======  ======  ======
 Kind                         Synthesis  Floorplan  Placement  Clock   Global  Routed  Final
@@ -1011,14 +1012,14 @@ The block holds 52,465 standard cells against the target of about
 
 The figures of the release run of release 1.1 (run 20, a clean build from
 the RTL to sign-off) are listed below against the targets, with release
-1.0's (run 12) and release 1.2's (run 25, run 24's build continued from its
-routed database). The release runs of releases 1.1.1 and 1.1.2 (runs 21
-and 22), which change only the timing models, rebuilt release 1.1's layout
-with the same figures. The run table in runs/ gives the figures of every
-run.
+1.0's (run 12) and release 1.2's (release run 26, a clean build from the
+RTL to sign-off whose final DEF and netlist equal run 25's). The release
+runs of releases 1.1.1 and 1.1.2 (runs 21 and 22), which change only the
+timing models, rebuilt release 1.1's layout with the same figures. The run
+table in runs/ gives the figures of every run.
 
 ======================================  ====================  ========================  ========================  ========================
-Quantity                                Target or estimate    Run 12 (release 1.0)      Run 20 (release 1.1)      Run 25 (release 1.2)
+Quantity                                Target or estimate    Run 12 (release 1.0)      Run 20 (release 1.1)      Run 26 (release 1.2)
 ======================================  ====================  ========================  ========================  ========================
 Standard cells as placed                52,000                57,062                    50,291                    52,465
 Cell area                               6,700 um²             7,878 um²                 7,440 um²                 7,768 um²

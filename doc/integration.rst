@@ -7,8 +7,9 @@ Ilmenite-IMDC integration notes
 
 Ilmenite-IMDC is delivered as one hard block named ``imdc`` on ASAP7, placed
 by the top level like a macro. These notes describe release 1.2, whose
-layout and views come from run 25 (commit 7b95e64), and the
-figures below are that run's unless said otherwise. Release 1.2's RTL adds
+layout and views come from its release run, run 26 (commit c9a721c), equal
+to those of run 25, and the figures below are those runs' unless said
+otherwise. Release 1.2's RTL adds
 the FLAGS write, a second bin range per term and four repairs (interface
 specification, section 7), and its layout is new, built by the flow of
 release 1.1.2 with a repair of its tree stage and a new ECO (design

@@ -180,10 +180,9 @@ layout is ``runs/routed_25.png``.
 What was not run
 ----------------
 
-* No clean clone of release 1.2 was built from the RTL to sign-off in one
-  ``make signoff``: its stages up to the route are run 24's, from commit
-  e0f9e6d, whose flow inputs equal the release's but which was not
-  rebuilt to show it. Such a run takes about five hours at 12 threads.
+* Run 25 was not a build from the RTL to sign-off in one ``make
+  signoff``: its stages up to the route are run 24's, from commit
+  e0f9e6d. Release run 26 made such a build (runs/26_release_run.rst).
 * The record check compares nothing in a ``--record`` run; the figures of
   ``runs/signoff.csv`` are run 25's.
 * The cause of the clock-to-rail spacing violations and of DRT-1231 in a

@@ -48,6 +48,7 @@ measured before global and detailed routing.
    25A  1.2, ECO full route, FAIL   +3.2         0           +4.5        0        0         52409  7761      25
    25B  1.2, leaf split, hold miss  +3.6 (flow)  see record  -11.9 flow  0        0         n/a    n/a       25
    25   1.2 sign-off, PASS          +3.7         0           +9.0        0        0         52465  7768      25
+   26   release run 1.2, PASS       +3.7         0           +9.0        0        0         52465  7768      26
    ===  ==========================  ===========  ==========  ==========  =======  ========  =====  ========  ======
 
 Areas of run 01 include the six macros (3,932 um2); later areas are

@@ -14,39 +14,38 @@ level `imdc`, with six SRAM macros.
 
 ![Routed imdc](runs/routed_25.png)
 
-The routed block of run 25, release 1.2: reference banks in the north-west
+The routed block of run 25, which release run 26 rebuilt with the same
+DEF, release 1.2: reference banks in the north-west
 corner, observation banks in the south-west corner, the averaging banks in
 the east half.
 
 ## Targets and results
 
-The layout figures below are those of release 1.2 from run 25
-(runs/25_release_1_2.rst) unless another run is named. Run 25 continued the
-build of run 24, `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a
-clean clone of commit e0f9e6d, from its routed database: between that
-commit and the release no file that the flow reads before the ECO changed.
-The ECO, the final stage and the views were made by `make views` at 12
-threads, and the sign-off command (both modes at SS, TT and FF, with
-`--record`) and `make checks` ran on that build at commit 7b95e64.
-No clean clone of release 1.2 has been built from the RTL to sign-off in
-one run (Status).
+The layout figures below are those of release 1.2's release run, run 26
+(runs/26_release_run.rst), unless another run is named: `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone of commit c9a721c
+with `build/` empty, which ran the flow from the RTL to GDS with the ECO,
+the views, the sign-off command (both modes at SS, TT and FF) and `make
+checks`. Its final DEF, netlist and sign-off figures equal those of run 25
+(runs/25_release_1_2.rst), which finished run 24's build with the same
+ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +3.7 ps | 25 |
-| Hold, SS and FF | >= 0 | +9.0 ps at FF, +15.7 ps at SS, +15.5 ps at TT | 25 |
-| Data pin slew | at most 0.32 ns | 0.255 ns at SS | 25 |
-| Clock slew at registers (TT) | at most 60 ps | 49.4 ps | 25 |
-| Block pair, one butterfly unit | at most 5,700 cycles | 5,512 cycles | 25 (testbench workload) |
-| Die area, outline frozen at RTL freeze | at most 21,862 um2 | 187.424 x 116.640 um = 21,861.1 um2 | 25 |
-| Standard cells as placed | about 52,000 | 52,465 routed (46,004 without buffers and ties) | 25 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns, setup slack >= 0 | +3.7 ps | 26 |
+| Hold, SS and FF | >= 0 | +9.0 ps at FF, +15.7 ps at SS, +15.5 ps at TT | 26 |
+| Data pin slew | at most 0.32 ns | 0.255 ns at SS | 26 |
+| Clock slew at registers (TT) | at most 60 ps | 49.4 ps | 26 |
+| Block pair, one butterfly unit | at most 5,700 cycles | 5,512 cycles | 26 (testbench workload) |
+| Die area, outline frozen at RTL freeze | at most 21,862 um2 | 187.424 x 116.640 um = 21,861.1 um2 | 26 |
+| Standard cells as placed | about 52,000 | 52,465 routed (46,004 without buffers and ties) | 26 |
 | Outline | 1.6:1 at 53% | core 1.630:1; 53.06% at the floorplan for the frozen RTL (run 05), 54.57% for release 1.2's | 05, 24 |
-| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 25 |
-| SLVT share | at most 28% of cells | 7.6% (3,973 of 52,465 cells) | 25 |
-| Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 judged DRC markers, 0 opens and shorts | 24, 25 |
-| Static IR drop | within 2% per rail | 1.26% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 25 |
-| Power on the workload | | 67.21 mW (estimate, as above) | 25 |
-| Testbench, coverage, mutants, release 1.2 RTL | pass, 90%, 26 of 30 and 14 of 20 | pass (16 runs), 100% lines and branches, 29 of 30 and 18 of 20 (survivors' reasons in tb/plan.rst) | 25; `make test` at 378f997 |
+| Pin sides, macro orientation, M7 reservation, chains | as the specification | all met on the routed database | 26 |
+| SLVT share | at most 28% of cells | 7.6% (3,973 of 52,465 cells) | 26 |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 judged DRC markers, 0 opens and shorts | 26 |
+| Static IR drop | within 2% per rail | 1.26% VDD, 1.27% VSS (estimate: typical SRAM views, specified macro powers) | 26 |
+| Power on the workload | | 67.21 mW (estimate, as above) | 26 |
+| Testbench, coverage, mutants, release 1.2 RTL | pass, 90%, 26 of 30 and 14 of 20 | pass (16 runs), 100% lines and branches, 29 of 30 and 18 of 20 (survivors' reasons in tb/plan.rst) | 26; `make test` at 378f997 |
 
 Release 1.1 recovers hold buffers, area and power with the RTL unchanged.
 Its own targets, against release 1.0, are listed below with release 1.2's
@@ -54,7 +53,7 @@ figures, whose RTL adds function (the power and cell area bounds stay
 goals of the sign-off run). Release 1.1.1 has the same layout and figures
 as release 1.1 (run 21).
 
-| Figure | Release 1.0 (run 13) | Release 1.1 (run 20) | Release 1.2 (run 25) | Target |
+| Figure | Release 1.0 (run 13) | Release 1.1 (run 20) | Release 1.2 (run 26) | Target |
 |---|---|---|---|---|
 | Hold buffers | 8,920 | 2,148 | 2,280 | at most 4,400 |
 | Standard cells | 57,062 | 50,291 | 52,465 | at most 52,600 |
@@ -62,9 +61,9 @@ as release 1.1 (run 21).
 | Power (estimate) | 67.53 mW | 67.17 mW | 67.21 mW | under 67.5 mW |
 | Hold at FF | +5.9 ps | +6.4 ps | +9.0 ps | at least +5.9 ps |
 | Setup at SS | +8.8 ps | +5.5 ps | +3.7 ps | at least 0 |
-| Every check | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS on a continued build, not a release run (Status) | PASS |
+| Every check | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | PASS |
 
-Setup and hold at every corner and mode of run 25 are listed below with
+Setup and hold at every corner and mode of run 26 are listed below with
 the worst path of each. The shift mode runs both clocks at 10 ns.
 
 | Mode | Corner | Setup (ps) | Worst setup path | Hold (ps) | Worst hold path |
@@ -86,21 +85,17 @@ hardened sub-block, and no fault is planted.
 
 ## Status
 
-**Release 1.2 is not signed off.** The requirements sign a design off
-when one `make signoff` from a clean checkout gives SIGNOFF PASS and the
-project's checks pass, and release 1.2 has had no such run. Run 25 gave
-SIGNOFF PASS, and `make checks` passed, at commit 7b95e64, whose views are
-the committed ones, on a build that was not one such run: its layout
-is run 24's build (`make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a
-clean clone of commit e0f9e6d) up to the detailed route, where run 24's
-ECO failed, continued from its routed database by `make views` with the
-ECO of this commit: a repair session that splits slow clock leaves again
-and routes the whole block, a hold round on the extracted result that
-routes the whole block again in its own session, and flavor swaps (runs/24_release_1_2.rst,
-runs/25_release_1_2.rst). No file that the flow reads before the ECO
-changed between e0f9e6d and this commit. signoff/pending is empty, since
-no check of run 25 failed. Release 1.1.2 (run 22, commit cdcc6a9) is the
-last signed-off release.
+**Release 1.2 is signed off: SIGNOFF PASS in its release run, run 26,**
+`make signoff SIGNOFF_ARGS=--record NUM_CORES=12` from a clean clone of
+commit c9a721c with `build/` empty, in 255 minutes at 12 threads; `make
+checks` passed in the same run, and the views were rebuilt equal to the
+committed ones (runs/26_release_run.rst). signoff/pending is empty. The
+ECO in that run repairs in a session that splits slow clock leaves again
+and routes the whole block, then repairs hold on the extracted result and
+routes the whole block again in its own session, then swaps flavors for
+setup. Run 25 had made the same final database by continuing run 24's
+build from its routed database (runs/24_release_1_2.rst,
+runs/25_release_1_2.rst).
 
 Release 1.2 carries the FLAGS write (interface specification, section
 4.5), a second bin range for every IMD term (RANGE2_t, block
@@ -162,20 +157,19 @@ The design is flat, so no flat-timing script is needed.
 | 1.1 | a482d0f | run 20, SIGNOFF PASS | Scan chains walked again after the tree by clock leaf and derated hold figure, SRAM clock pins timed to their launch registers, a shared first clock buffer, late port register leaves fed higher, `axil_clk` balanced after `clk`, hold repaired once after global route with the kit's delay cells, an ECO that routes only the touched nets and ends with flavor swaps. 2,148 hold buffers, 50,291 cells, 7,440.2 um2, 67.17 mW |
 | 1.1.1 | 9accb75 | run 21, SIGNOFF PASS | Timing models written with ideal input drive, so the top counts its own driver once; the view script stops on any input with a transition. Layout, abstract and hand-off SDCs as 1.1 |
 | 1.1.2 | cdcc6a9 | run 22, SIGNOFF PASS | Timing models from the block's own port timing with its derates, tables of both pins' transitions, late and early models per corner, checked port by port against the block (within 0.33 ps); hand-off SDCs in a fixed order at any thread count; abstract with SYMMETRY X Y. Layout as 1.1 |
-| 1.2 | 7b95e64 | none: not signed off (run 25, SIGNOFF PASS on run 24's build continued from its routed database, is not a release run) | FLAGS write-one-to-clear, second bin range RANGE2_t per term, a write at the start of a core reset held, streams kept in step and markers paired, no command from a reset of one domain (design review, section 6); new layout in the frozen outline; the ECO routes the whole block, splits slow clock leaves again and repairs hold on its routed result (design review, section 7). 2,280 hold buffers, 52,465 cells, 7,767.6 um2, 67.21 mW |
+| 1.2 | c9a721c | run 26, SIGNOFF PASS | FLAGS write-one-to-clear, second bin range RANGE2_t per term, a write at the start of a core reset held, streams kept in step and markers paired, no command from a reset of one domain (design review, section 6); new layout in the frozen outline; the ECO routes the whole block, splits slow clock leaves again and repairs hold on its routed result (design review, section 7). 2,280 hold buffers, 52,465 cells, 7,767.6 um2, 67.21 mW |
 
 To rebuild a release, check out its commit and run `make signoff` with
-`build/` empty (NUM_CORES=12). Release 1.2 (commit 7b95e64) is built the
-same way; its flow to the final database takes about four and a half
-hours at 12 threads (run 24 to the route, run 25 for the ECO), and it has
-not been rebuilt in one run. Release 1.1.2 (commit cdcc6a9) took three
+`build/` empty (NUM_CORES=12). Release 1.2 (commit c9a721c, whose flow
+and views equal those of commit 7b95e64) took four hours and 15 minutes;
+its release run is run 26 (runs/26_release_run.rst). Release 1.1.2 (commit cdcc6a9) took three
 hours and 33 minutes with the machine shared for part of it; its release
 run is run 22 (runs/22_release_run.rst). Release 1.1.1 (commit 9accb75)
 takes about two hours and 45 minutes; its release run is run 21 (runs/21_release_run.rst). Release
 1.1 (commit a482d0f) takes about three hours and ten minutes; its release
 run is run 20 (runs/20_release_run.rst). Release 1.0
 (commit a2581be) takes about two hours; its release run is run 13
-(runs/13_release_run.rst). The release runs of releases 1.0 to 1.1.2 are `make signoff` from a clean
+(runs/13_release_run.rst). The release runs of releases 1.0 to 1.2 are `make signoff` from a clean
 checkout of the release's commit, each of which gave SIGNOFF PASS with the views rebuilt and
 equal to the committed ones, and every project check passed. The release
 provides the views below, described in the integration notes
@@ -223,7 +217,7 @@ Known weaknesses:
   threads in run 25), because its route of the touched nets alone stopped with DRT-1231
   on pins of untouched flops in run 24 and its retries in the aborted
   database left 1,074 violations (cause not established). A release run
-  therefore takes about five hours. The flow's own detailed route takes
+  therefore takes over four hours (255 minutes in run 26). The flow's own detailed route takes
   about 90 minutes (run 24) against release 1.0's 55, for a cause not
   found.
 - The tree stage splits a wide clock leaf at the median of its pins, which
@@ -231,15 +225,10 @@ Known weaknesses:
   once the routed block reads over 55 ps at a register clock pin (four
   leaves in run 25). The tree stage's own split was not changed, so its
   slew estimate (at most 42.5 ps in run 24) does not show these leaves.
-- Release 1.2's layout was not built from a clean clone in one run: run
-  25 continued run 24's build from its routed database with a later ECO.
-  The inputs of every stage before the ECO are unchanged, and runs repeat
-  exactly at 12 threads (runs 20 to 22), but this was not shown for
-  release 1.2.
 - The ECO's repair round times the split clock leaves on their parasitics
   from before the split, so the hold misses that the split causes are
   repaired only in the second round, which routes the whole block again:
-  the ECO takes about three hours at 12 threads. Its fallback from a
+  the ECO takes about two hours at 12 threads (125 minutes in run 26). Its fallback from a
   route of the touched nets to a full route in the same session kept the
   537 violations of the aborted route in run 25, so only a full route in a
   fresh session is known to work.
@@ -278,7 +267,7 @@ KLayout with its Python module (`PYTHON_EXE`), and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model self-checks, then `signoff run --only lock,design,bench,coverage,mutants` on the RTL in rtl/, which is the RTL that the release ships, at the locked bars, the four-state run and its self-test, the flow through global placement, the placed-design checks and `signoff run --early` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, hold is under 7 ps or a register clock pin reads over 55 ps of slew, it splits such clock leaves again, repairs slew, setup (5 ps margin) and hold (10 ps, with the kit's delay cells) with the extracted parasitics and routes the whole block again along its global route (`ECO_FULL_ROUTE=0` routes only the touched nets); then it extracts that result, repairs hold on it and routes the whole block again in a session of its own (the ECO takes about two and a half hours at 12 threads); a setup miss left after that is repaired by flavor swaps, which need no route; `ECO_REPAIR=0` only reports (flow/scripts/eco_*) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages under build/flow (12 threads by default, `NUM_CORES`; runs repeat exactly only at the same count). `eco` extracts the routed database and reports its slack and slew per corner; where anything misses, hold is under 7 ps or a register clock pin reads over 55 ps of slew, it splits such clock leaves again, repairs slew, setup (5 ps margin) and hold (10 ps, with the kit's delay cells) with the extracted parasitics and routes the whole block again along its global route (`ECO_FULL_ROUTE=0` routes only the touched nets); then it extracts that result, repairs hold on it and routes the whole block again in a session of its own (the ECO takes about two hours at 12 threads); a setup miss left after that is repaired by flavor swaps, which need no route; `ECO_REPAIR=0` only reports (flow/scripts/eco_*) |
 | `make report STAGE=3_place` | Timing, size and Vt figures of a stage |
 | `make signoff` | The full flow to GDS (with `eco`), the hand-off views, a whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv), then `make checks` (the project's own checks on the final database: floorplan, pins, macros, M7 reservation, chains, SLVT share, scan shift simulation, four-state run) |
 | `make views` | The flow to the final database, then `make write-views`: hand-off views into build/views (Liberty SS and FF, each in a session of its own corner, LEF, hand-off SDC per mode, GDS, netlist, SPEF), the floorplan checks with the abstract's M7 shapes against the reservation, and the hand-off SDC read-back (tools/check_handoff_sdc.py). About 2.5 minutes on a final database |
