@@ -93,9 +93,9 @@ committed ones (runs/26_release_run.rst). signoff/pending is empty. The
 ECO in that run repairs in a session that splits slow clock leaves again
 and routes the whole block, then repairs hold on the extracted result and
 routes the whole block again in its own session, then swaps flavors for
-setup. Run 25 had made the same final database by continuing run 24's
-build from its routed database (runs/24_release_1_2.rst,
-runs/25_release_1_2.rst).
+setup. Run 25 had made a final database with the same DEF, netlist and
+sign-off figures by continuing run 24's build from its routed database
+(runs/24_release_1_2.rst, runs/25_release_1_2.rst).
 
 Release 1.2 carries the FLAGS write (interface specification, section
 4.5), a second bin range for every IMD term (RANGE2_t, block
